@@ -80,7 +80,7 @@ scan_shift: place
 
 cts: place
 	$(STAGE) 4_cts -out $(BUILD)/4_cts.odb \
-		-in $(BUILD)/3_place.odb $(FLOW_LIB) constraints flow/grade/grade.tcl flow/lib/place.tcl flow/lib/cts.tcl flow/ofp/clock.tcl \
+		-in $(BUILD)/3_place.odb $(FLOW_LIB) constraints flow/grade/grade.tcl flow/lib/place.tcl flow/lib/cts.tcl flow/ofp/clock_rc.tcl flow/ofp/clock.tcl \
 		-forbid $(UNMATCHED) -- $(OPENROAD) flow/ofp/clock.tcl
 
 grt: cts
@@ -99,11 +99,11 @@ finish: route
 		-in $(BUILD)/5_2_route.odb $(FLOW_LIB) constraints flow/grade/grade.tcl flow/lib/cts.tcl flow/ofp/finish.tcl \
 		-- $(OPENROAD) flow/ofp/finish.tcl
 
-# timing repair on the routed database, with an incremental route of the changed nets
+# timing repair on the routed database, then a fresh route of the whole design
 eco: finish
 	$(STAGE) 6_final -out $(BUILD)/final.odb $(BUILD)/final.def \
-		-in $(BUILD)/6_1_fill.odb $(FLOW_LIB) constraints flow/grade/grade.tcl flow/lib/cts.tcl flow/lib/route.tcl \
-		flow/lib/eco.tcl flow/ofp/eco.tcl -- $(OPENROAD) flow/ofp/eco.tcl
+		-in $(BUILD)/6_1_fill.odb $(BUILD)/6_1_fill.spef $(FLOW_LIB) constraints flow/grade/grade.tcl flow/lib/place.tcl \
+		flow/lib/cts.tcl flow/lib/route.tcl flow/lib/eco.tcl flow/ofp/clock_rc.tcl flow/ofp/eco.tcl -- $(OPENROAD) flow/ofp/eco.tcl
 
 gds: eco
 	$(STAGE) gds -out $(BUILD)/final.gds -in $(BUILD)/final.def scripts/stream_gds.py \

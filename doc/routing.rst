@@ -12,11 +12,11 @@ target      work                                        output
 cts         clock trees, SRAM clock pins, setup and     build/ofp/4_1_tree.odb,
             hold repair at both corners                 build/ofp/4_cts.odb
 grt         clock rule, SRAM pin diodes, global         build/ofp/5_1_grt.odb
-            route, antenna repair
+            route, repair, antenna repair
 route       detailed route, antenna repair              build/ofp/5_2_route.odb
 finish      filler cells, extracted timing              build/ofp/6_1_fill.odb
-eco         timing and electrical repair and a route of  build/ofp/final.odb, final.def,
-            the changed nets, final views               final.v, final.spef
+eco         clock balancing, timing and electrical       build/ofp/final.odb, final.def,
+            repair, a fresh route, final views          final.v, final.spef
 gds         stream and merge                            build/ofp/final.gds
 ==========  ==========================================  ===================================
 
@@ -64,6 +64,23 @@ Arrivals are taken from STA with propagated clocks at the slow corner with the
 aging derate, and the parasitics of every net changed in these steps are
 estimated again at once (est::estimate_parasitic_net). The figures of the
 current tree are in the runs table.
+
+The placement estimate of a clock wire is set in flow/ofp/clock_rc.tcl, which
+the clock stage and scripts/clock_report.tcl read. The platform's figure of
+2.49e-3 kOhm/um is about three times what extraction gives the tree's
+double-width Metal4 and Metal5 wires: a tree balanced on it came out at 0.47 ns
+of skew on the estimate and 0.97 ns on the extracted wires of run
+2026-12-23-routed, because the delay cells kept their delay while the wires
+shrank. The file sets 7.3e-4 kOhm/um, the mean over the fifteen longest clock
+nets above the leaves in that run's SPEF, and keeps the platform's capacitance.
+
+Once the tree is balanced, the clock stages on each net above the leaf level
+are moved apart (spread_clock_stages in flow/lib/cts.tcl). Two pins of one
+such net in the same or in neighbouring global-routing cells (7.2 um) share
+the router's pin-access guides on Metal1 to Metal3, and the detailed router
+then joins them there instead of on the clock layers. A stage so placed moves,
+in steps of two cells, to the nearest place where no other pin of its clock
+nets is that near, and is legalized; up to four rounds run.
 
 ==============================  ==================================================
 setting                         value
@@ -182,11 +199,13 @@ estimate had them. On the first routed database, sign-off found 488 pins over
 the slew limit at the slow corner, most of them SRAM data inputs on the write
 buses (up to 2.9 ns at u_twd_buf A_DIN[0]), and setup 0.52 ns short on 16
 lane endpoints. The grt stage therefore estimates parasitics from the global
-route and repairs once more between global_route -start_incremental and
--end_incremental: repair_design with slew and capacitance margins of 20%
-(scan_en freed), repair_timing for setup with a margin of 0.1 ns, and for hold
-with a margin of 0.08 ns and up to 100 passes. The changed nets are then
-routed again before the antenna repair.
+route and repairs once more (repair_on_global_route in flow/lib/route.tcl):
+repair_design with slew and capacitance margins of 20% (scan_en freed), and
+repair_timing for setup with a margin of 0 and for hold with a margin of
+0.05 ns, at most 10 passes each. The resizer routes the nets that it changes
+incrementally, and the cells that legalization moves are routed again between
+global_route -start_incremental and -end_incremental. The antenna repair
+follows.
 
 Antennas
 --------
@@ -226,26 +245,46 @@ corners the extraction alone gave hold 0.5 ns worse than sign-off's.
 The eco stage times 6_1_fill.odb on that SPEF. It does not extract in its own
 session, since extraction drops the router's patches and leaves wires that the
 detailed router refuses (DRT-1010). Where a setup or hold slack is negative at
-either corner, or a pin is over the slew or capacitance limit, it removes the
-fill and runs repair_design with margins of 20%, repair_timing for setup and
-for hold with margins of 0.05 ns, and puts a delay cell
-(sg13g2_dlygate4sd3_1) ahead of each hold endpoint that repair_timing left,
-where the pin has at least 1.5 ns of setup slack. Cells whose nets did not
-change are locked while the new and resized cells are legalized, and a resized
-read register, which the place stage fixed beside its SRAM, is freed for it.
-The wires of every net whose pins were added, removed, resized or moved are
-destroyed. A fresh global route then gives guides, the detailed router routes
-the nets without wires, and the rows are filled again. The stage fails on any
-router marker, and writes final.odb, final.def and final.v before extraction,
-which drops the router's patches, and final.spef after it.
+either corner, a pin is over the slew or capacitance limit, or the spread of
+clk_core arrivals is over 0.45 ns, it removes the fill and works in this order.
 
-The stage has a known fault. On the first routed database it left 139 clock
-nets with the double-width rule open, with 245 Min_Area markers on Metal4 and
-Metal5 that the detailed router's own check did not count
-(runs/2026-12-23-routed.rst). A trial that gave only the changed nets a new
-global route lost the same wires at the same places, so the cause lies in the
-detailed router's second pass over the existing clock wires and not in their
-guides. Holding those wires fixed during the ECO route is the next change.
+1. The clock tree is balanced again on the extracted arrivals, as in the clock
+   stage (target 0.45 ns, steps of 0.03 ns), with each SRAM clock pin held
+   0.05 ns ahead of its earliest read register.
+2. A clock leaf net whose sinks see more than 0.12 ns of slew at the slow
+   corner and lie more than 150 um apart gets a sg13g2_buf_4 for each group of
+   sinks (the clocks check allows 150 ps at the typical corner).
+3. repair_design with margins of 20% (scan_en freed), repair_timing for setup
+   and for hold with margins of 0.05 ns, and a delay cell
+   (sg13g2_dlygate4sd3_1) ahead of each hold endpoint that repair_timing left,
+   where the pin has at least 1.5 ns of setup slack.
+4. Cells whose nets did not change are locked while the new and resized cells
+   are legalized, and a resized read register, which the place stage fixed
+   beside its SRAM, is freed for it. The clock stages are spread as in the
+   clock stage, and every new net above the clock leaves gets clock_double.
+5. Every signal and clock wire is taken off, and the design is routed again as
+   in the grt and route stages: global route, the repair on the global route's
+   parasitics, antenna diodes, detailed route and up to three rounds of
+   antenna repair. The rows are filled again.
+
+The clock procedures do not re-estimate the nets that they change here. A
+single net's estimate crashes without placement estimates
+(est::computeAverageCutResistance), and with them the resizer stops on the
+nets changed since (EST-0104). A changed net keeps its extracted parasitics
+and a new one has none, which suits clock stages put in beside the pin that
+they drive but leaves the balance approximate; the resizer sizes its own new
+nets on wire-load models (EST-0027).
+
+The whole design is routed again because a detailed route over the existing
+wires does not serve: on the first routed database it left 139 clock nets
+with the double-width rule open, with 245 Min_Area markers on Metal4 and
+Metal5 that the detailed router's own check did not count, and a trial with an
+incremental global route lost the same wires (runs/2026-12-23-routed.rst). A
+fresh route costs the time of the route stage again.
+
+The stage fails on any router marker, and writes final.odb, final.def and
+final.v before extraction, which drops the router's patches, and final.spef
+after it.
 
 scripts/stream_gds.py reads final.def in KLayout with the platform's
 sg13g2.lyt and sg13g2.map. The LEF files are given with full paths, because

@@ -58,6 +58,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set parasitics "SPEF $::env(SPEF)"
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $root/flow/ofp/clock_rc.tcl
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }

@@ -475,3 +475,130 @@ proc hoist_clock_gates {port min_sinks master allowance} {
     }
     return $moved
 }
+
+# clock nets above the leaf level: nets that drive a clock stage and no sink
+proc clock_trunk_nets {ports} {
+    return [lmap net [clock_upper_nets $ports] {
+        set sink 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [stage_output $iterm] eq "NULL"} {
+                set sink 1
+                break
+            }
+        }
+        if {$sink} continue
+        set net
+    }]
+}
+
+# the global-routing cell of a point, on a grid from the die origin
+proc gcell_of {x y pitch} {
+    return [list [expr {$x / $pitch}] [expr {$y / $pitch}]]
+}
+
+# whether a point stands in the same or a neighbouring global-routing cell as any of the others
+proc gcell_near {point others pitch} {
+    lassign [gcell_of {*}$point $pitch] gx gy
+    foreach other $others {
+        lassign [gcell_of {*}$other $pitch] ox oy
+        if {abs($gx - $ox) <= 1 && abs($gy - $oy) <= 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# pin centres of a net, leaving out the given instance
+proc net_points {net skip} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $skip} {
+            lappend points [iterm_center $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $points
+}
+
+# Pins of one clock net above the leaf level that stand in the same or neighbouring global-routing
+# cells share the router's pin-access guides on Metal1 to Metal3, and the detailed router then joins
+# them there instead of on the clock layers. Each clock stage whose pin stands so near another pin of
+# one of those nets is moved to the nearest place, in steps of two cells, where none is; the caller
+# legalizes and repeats.
+proc spread_clock_stages {ports gcell_um reach} {
+    set pitch [flow_dbu $gcell_um]
+    set trunk [dict create]
+    foreach net [clock_trunk_nets $ports] {
+        dict set trunk [$net getName] $net
+    }
+    set offsets {}
+    for {set i -$reach} {$i <= $reach} {incr i} {
+        for {set j -$reach} {$j <= $reach} {incr j} {
+            if {$i == 0 && $j == 0} continue
+            lappend offsets [list [expr {$i * $i + $j * $j}] [expr {2 * $i * $pitch}] [expr {2 * $j * $pitch}]]
+        }
+    }
+    set offsets [lsort -integer -index 0 $offsets]
+    set moved 0
+    set stuck 0
+    dict for {name net} $trunk {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] ne "PLACED" || [stage_output $iterm] eq "NULL"} continue
+            # the stage's own trunk nets, with the other pins on each and its pins' centres
+            set checks {}
+            foreach own [$inst getITerms] {
+                set own_net [$own getNet]
+                if {$own_net eq "NULL" || ![dict exists $trunk [$own_net getName]]} continue
+                lappend checks [list [iterm_center $own] [net_points $own_net $inst]]
+            }
+            set near 0
+            foreach check $checks {
+                if {[gcell_near {*}$check $pitch]} {
+                    set near 1
+                }
+            }
+            if {!$near} continue
+            set done 0
+            foreach offset $offsets {
+                lassign $offset - dx dy
+                set clear 1
+                foreach check $checks {
+                    lassign $check point others
+                    lassign $point x y
+                    if {[gcell_near [list [expr {$x + $dx}] [expr {$y + $dy}]] $others $pitch]} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear} {
+                    lassign [$inst getLocation] x y
+                    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+                    incr moved
+                    set done 1
+                    break
+                }
+            }
+            if {!$done} {
+                incr stuck
+            }
+        }
+    }
+    return [list $moved $stuck]
+}
+
+# rounds of spreading, each legalized, until no stage moves
+proc spread_clock_tree {ports gcell_um reach rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        lassign [spread_clock_stages $ports $gcell_um $reach] moved stuck
+        puts "spread round $round: $moved clock stages moved, $stuck with no clear place"
+        detailed_placement
+        if {$moved == 0} {
+            break
+        }
+    }
+}

@@ -91,3 +91,100 @@ proc read_text {path} {
     return $text
 }
 
+
+# Clock leaf nets whose sinks see a slow edge get a buffer of their own for each group of sinks
+# that lie within span microns of each other along x. The net above the new buffers then counts as
+# a net above the leaf level and gets the clock rule. A net whose sinks form one group is left, since
+# its edge is set by its load and not by its length.
+proc split_slow_clock_leaves {ports limit span master} {
+    set added 0
+    foreach port $ports {
+        dict for {net entry} [clock_tree_nets $port] {
+            set sinks [dict get $entry sinks]
+            if {![llength $sinks] || [llength [dict get $entry children]]} {
+                continue
+            }
+            set worst 0
+            foreach iterm $sinks {
+                set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+                set worst [expr {max($worst, $slew)}]
+            }
+            if {$worst <= $limit} {
+                continue
+            }
+            set ordered [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [iterm_center $iterm] 0] $iterm}]]
+            set groups {}
+            set group {}
+            set start 0
+            foreach item $ordered {
+                lassign $item x iterm
+                if {[llength $group] && $x - $start > [flow_dbu $span]} {
+                    lappend groups $group
+                    set group {}
+                }
+                if {![llength $group]} {
+                    set start $x
+                }
+                lappend group $iterm
+            }
+            lappend groups $group
+            if {[llength $groups] < 2} {
+                continue
+            }
+            foreach group $groups {
+                buffer_loads $net $group $master [format "clkleaf_%d" [incr ::clock_leaf_index]]
+                incr added
+            }
+            puts [format "%s: sink slew %.3f ns, %d sinks in %d groups" [$net getName] $worst [llength $sinks] [llength $groups]]
+        }
+    }
+    return $added
+}
+
+# clock nets above the leaf level that have no rule yet
+proc clock_nets_without_rule {ports} {
+    return [lmap net [clock_upper_nets $ports] {
+        if {[$net getNonDefaultRule] ne "NULL"} continue
+        set net
+    }]
+}
+
+# the read registers' clock pins behind each macro's clock pin
+proc macro_read_clocks {clock_pin output_prefix} {
+    set reads [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst findITerm $clock_pin] eq "NULL"} {
+            continue
+        }
+        dict set reads [$inst findITerm $clock_pin] \
+            [lmap pair [read_registers $inst $output_prefix] {[lindex $pair 0] findITerm CLK}]
+    }
+    return $reads
+}
+
+# A macro's clock pin may come no later than its earliest read register, less a margin.
+proc eco_macro_clock_bound {iterm} {
+    if {![dict exists $::eco_macro_reads $iterm]} {
+        return ""
+    }
+    set reads [dict get $::eco_macro_reads $iterm]
+    return [expr {[tcl::mathfunc::min {*}[lmap read $reads {pin_arrival $read}]] - $::eco_macro_margin}]
+}
+
+# the highest number that instances named prefix_N carry
+proc highest_index {prefix} {
+    set highest 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${prefix}_(\\d+)\$" [$inst getName] - index]} {
+            set highest [expr {max($highest, $index)}]
+        }
+    }
+    return $highest
+}
+
+# spread of clock arrivals over every sink of a clock, macro pins included
+proc clock_sink_spread {port} {
+    set tree [clock_tree_nets $port]
+    set arrivals [lmap iterm [subtree_sinks $tree [lindex [dict keys $tree] 0]] {pin_arrival $iterm}]
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}

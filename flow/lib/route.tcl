@@ -71,3 +71,83 @@ proc route_violations {path} {
 proc congestion_markers {path} {
     return [route_violations $path]
 }
+
+# Global route of every net without wires. Without -allow_congestion the router stops with an error
+# while any layer still overflows; the route is then saved to congested_db, if one is named, so that
+# the congestion map can be read against the database. The report file also lists edges that the
+# router's final table counts as clear, so it is only summed.
+proc route_global {stage layer_adjustments iterations {congested_db ""}} {
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    set report [flow_report $stage congestion]
+    file delete $report
+    if {[catch {global_route -congestion_iterations $iterations -congestion_report_file $report -verbose} message]} {
+        if {$congested_db ne ""} {
+            write_db $congested_db
+        }
+        error "global route overflows: $message"
+    }
+    set markers 0
+    if {[file exists $report]} {
+        set markers [congestion_markers $report]
+    }
+    puts "FIGURE grt_overflow 0"
+    puts "FIGURE grt_congestion_markers $markers"
+}
+
+# Repair on parasitics of the global route, which see the detours around the macros that the
+# placement estimate misses. The resizer routes the nets that it changes incrementally, and the cells
+# that legalization moves are routed again after it. scan_en is freed for the electrical repair.
+proc repair_on_global_route {stage scan_port slew_margin cap_margin setup_margin hold_margin passes} {
+    estimate_parasitics -global_routing
+    report_corner_slack [flow_report $stage timing_before_repair]
+    unset_case_analysis [get_ports $scan_port]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 [get_ports $scan_port]
+    repair_timing -setup -setup_margin $setup_margin -max_passes $passes
+    repair_timing -hold -hold_margin $hold_margin -max_passes $passes
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    check_placement -verbose
+    global_connect
+}
+
+# antenna diodes on the global route
+proc route_antennas {stage diode_master} {
+    repair_antennas $diode_master -iterations 5 -ratio_margin 10
+    check_placement -verbose
+    global_connect
+    check_antennas -report_file [flow_report $stage antennas]
+}
+
+# Detailed route, then a few rounds of antenna repair. Each round reroutes the nets that got a
+# diode, so the count is kept small.
+proc route_detailed {stage diode_master rounds end_iteration} {
+    set route_args [list -droute_end_iter $end_iteration -output_drc [flow_report $stage drc] \
+        -drc_report_iter_step 10 -verbose 1]
+    detailed_route {*}$route_args
+    for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
+        repair_antennas $diode_master -iterations 1
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file [flow_report $stage antennas]
+    global_connect
+}
+
+# every signal and clock wire taken off, special (power) wiring kept
+proc destroy_signal_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}

@@ -12,6 +12,11 @@ set cts_gate_cluster_size 8
 set cts_gate_cluster_diameter 150
 set cts_buffer_distance 300
 
+# stage spreading: the global router's cell is 15 tracks of 0.48 um
+set gcell_um 7.2
+set spread_reach 3
+set spread_rounds 4
+
 # repair
 set setup_margin 0.0
 set hold_margin 0.08
@@ -19,6 +24,7 @@ set repair_tns_percent 100
 set repair_passes 10
 
 flow_load 3_place {slow fast}
+source $flow_root/flow/ofp/clock_rc.tcl
 flow_read_sdc $sdc_func func $signoff_corner(slow) slow
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -87,6 +93,11 @@ proc macro_clock_bound {iterm} {
 }
 puts "[balance_clock_tree clk_core 0.40 $balance_masters 0.04 macro_clock_bound] clock stages put in for the SRAMs"
 detailed_placement
+
+# clock stages apart
+# Stages on one net above the leaf level are kept out of each other's global-routing cells, so that
+# the detailed router joins them on the clock layers and not in the pin-access guides below.
+spread_clock_tree {clk_core hclk clk_smp} $gcell_um $spread_reach $spread_rounds
 global_connect
 estimate_parasitics -placement
 foreach item $sram_clocks {

@@ -1,21 +1,47 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/common.tcl
+source $flow_root/flow/lib/place.tcl
 source $flow_root/flow/lib/cts.tcl
 source $flow_root/flow/lib/route.tcl
 source $flow_root/flow/lib/eco.tcl
+
+# The clock procedures re-estimate each net that they change. On the SPEF that is not done: a single
+# net's estimate crashes without placement estimates (est::computeAverageCutResistance), and with
+# them the resizer stops on the nets changed since (EST-0104). A changed net keeps its extracted
+# parasitics, and a new one has none, which suits clock stages put in beside the pin that they drive.
+proc refresh_nets {args} {}
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set slew_margin 20
 set cap_margin 20
 set setup_margin 0.05
+set grt_setup_margin 0.0
 set hold_margin 0.05
 set repair_passes 10
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 50
+set diode_master sg13g2_antennanp
+set antenna_rounds 3
+set end_iteration 64
+# sink slew at the slow corner above which a spread clock leaf net is split (the clocks check
+# allows 150 ps at the typical corner)
+set clock_leaf_slew 0.12
+set clock_leaf_span 150.0
+# balancing on the extracted wires
+set skew_target 0.45
+set balance_step 0.03
+set balance_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set eco_macro_margin 0.05
+# clock stage spreading, as in the clock stage
+set gcell_um 7.2
+set spread_reach 3
+set spread_rounds 4
 set hold_passes 100
 set hold_fix_index 0
 set hold_fix_setup_room 1.5
 
 flow_load 6_1_fill {slow fast}
+source $flow_root/flow/ofp/clock_rc.tcl
 set ::clock_tree_built 1
 flow_read_sdc $sdc_func func $signoff_corner(slow) slow
 set_propagated_clock [all_clocks]
@@ -41,11 +67,25 @@ foreach name [sta::scenes] {
 
 # repair
 # The SPEF holds every unchanged net, and the resizer estimates the ones that it changes. Cells whose
-# nets are unchanged keep their place, and only nets whose pins changed lose their wires. The global
-# route is then run afresh for guides, and the detailed router routes the nets without wires.
+# nets are unchanged keep their place. Every wire is then taken off and the design is routed again
+# from a fresh global route: a detailed route over the existing wires left clock nets with the
+# double-width rule open where it rerouted them.
+lassign [clock_sink_spread clk_core] early late
+puts [format "clk_core sinks from %.3f to %.3f ns" $early $late]
+if {$late - $early > $skew_target} {
+    incr misses
+}
 if {$misses} {
     set before [net_pins]
     remove_fillers
+    # clock skew on the extracted wires, with SRAM clock pins held ahead of their read registers
+    set eco_macro_reads [macro_read_clocks A_CLK A_DOUT]
+    set clock_balance_index [highest_index clkbal]
+    puts "[balance_clock_tree clk_core $skew_target $balance_masters $balance_step eco_macro_clock_bound] clock stages put in"
+    lassign [clock_sink_spread clk_core] early late
+    puts [format "clk_core sinks from %.3f to %.3f ns after balancing" $early $late]
+    set clock_leaf_index [highest_index clkleaf]
+    puts "[split_slow_clock_leaves {clk_core hclk clk_smp} $clock_leaf_slew $clock_leaf_span sg13g2_buf_4] buffers put in on spread clock leaf nets"
     unset_case_analysis [get_ports $scan_enable_port]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis 0 [get_ports $scan_enable_port]
@@ -55,22 +95,20 @@ if {$misses} {
     set locked [lock_unchanged_cells $before]
     detailed_placement
     unlock_cells $locked
+    spread_clock_tree {clk_core hclk clk_smp} $gcell_um $spread_reach $spread_rounds
     check_placement -verbose
     global_connect
-    set changed [changed_nets $before]
-    foreach net $changed {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "[llength $changed] nets to route again"
-    foreach {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations 50 -allow_congestion \
-        -congestion_report_file [flow_report 6_2_eco congestion]
-    detailed_route -output_drc [flow_report 6_2_eco drc] -verbose 1
-    check_antennas -report_file [flow_report 6_2_eco antennas]
+    puts "[llength [changed_nets $before]] nets changed"
+    set ruled [clock_nets_without_rule {clk_core hclk clk_smp}]
+    assign_clock_rule clock_double $ruled
+    puts "clock_double on [llength $ruled] new clock nets"
+
+    # route
+    puts "[destroy_signal_wires] nets lose their wires"
+    route_global 6_2_eco $layer_adjustments $congestion_iterations
+    repair_on_global_route 6_2_eco $scan_enable_port $slew_margin $cap_margin $grt_setup_margin $hold_margin $repair_passes
+    route_antennas 6_2_eco $diode_master
+    route_detailed 6_2_eco $diode_master $antenna_rounds $end_iteration
     filler_placement $fill_cells
     check_placement -verbose
     global_connect

@@ -8,6 +8,13 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_master sg13g2_antennanp
 set congestion_iterations 50
 
+# repair on the global route
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.0
+set hold_margin 0.05
+set repair_passes 10
+
 flow_load 4_cts {slow fast}
 set ::clock_tree_built 1
 flow_read_sdc $sdc_func func $signoff_corner(slow) slow
@@ -28,32 +35,10 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# global route
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-file delete [flow_report 5_1_grt congestion]
-# Without -allow_congestion the router stops with an error while any layer still overflows, and the
-# route is then kept so that the congestion map can be read against the database. The report file
-# also lists edges that the router's final table counts as clear, so it is only summed here.
-if {[catch {global_route -congestion_iterations $congestion_iterations \
-        -congestion_report_file [flow_report 5_1_grt congestion] -verbose} message]} {
-    write_db $build_dir/5_1_grt_congested.odb
-    error "global route overflows: $message"
-}
-set markers 0
-if {[file exists [flow_report 5_1_grt congestion]]} {
-    set markers [congestion_markers [flow_report 5_1_grt congestion]]
-}
-puts "FIGURE grt_overflow 0"
-puts "FIGURE grt_congestion_markers $markers"
-
-# antennas
-repair_antennas $diode_master -iterations 5 -ratio_margin 10
-check_placement -verbose
-global_connect
-check_antennas -report_file [flow_report 5_1_grt antennas]
+# global route, repair and antennas
+route_global 5_1_grt $layer_adjustments $congestion_iterations $build_dir/5_1_grt_congested.odb
+repair_on_global_route 5_1_grt $scan_enable_port $slew_margin $cap_margin $setup_margin $hold_margin $repair_passes
+route_antennas 5_1_grt $diode_master
 
 flow_save 5_1_grt
 

@@ -14,20 +14,8 @@ if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global route"
 }
 
-# detailed route
-set route_args [list \
-    -droute_end_iter $end_iteration -output_drc [flow_report 5_2_route drc] \
-    -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
-
-# antennas
-# Each round reroutes the nets that got a diode, so the count is kept small.
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas $diode_master -iterations 1
-    detailed_route {*}$route_args
-}
-check_antennas -report_file [flow_report 5_2_route antennas]
-global_connect
+# detailed route and antennas
+route_detailed 5_2_route $diode_master $antenna_rounds $end_iteration
 
 flow_save 5_2_route
 
