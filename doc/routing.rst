@@ -298,9 +298,10 @@ without a parent.
 Results
 -------
 
-The figures of the first routed database are in runs/2026-12-23-routed.rst.
-On 8 threads the stages took about 5 minutes for placement, 6 for the clock
-tree, 5 for global route, 25 for detailed route, 5 for fill and 10 for the
-ECO. The global route converged with no overflow, and the detailed route
-ended with no marker and no antenna violation. The ECO stage then left 139
-open clock nets, as described under Fill, ECO and GDS.
+The figures of the current flow are in runs/2026-12-23-reroute.rst, those of
+the first routed database in runs/2026-12-23-routed.rst. On 8 threads the
+stages took about 4 minutes for placement, 3 for the clock tree, 15 for global
+route with its repair, 26 for detailed route, 1 for fill and 35 for the ECO
+with its fresh route. Routing, LVS, parasitics, DRC and antennas pass
+sign-off; slew on the SRAM write-data nets, 0.295 ns of setup, the hclk port
+skew, the clk_core skew (0.667 ns) and the clock routing report stay open.

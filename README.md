@@ -12,44 +12,45 @@ belongs to the chip's front-end block. It is qualified for 15 years of
 unattended operation, so its sign-off carries an 8% aging derate, tightened
 transition limits and a clock-routing rule.
 
-![routed layout](runs/2026-12-23-routed.png)
+![routed layout](runs/2026-12-23-reroute.png)
 
-The picture is the routed and filled database of run 2026-12-23-routed
-(flow scripts of commit d68c415 with the ECO stage as committed, RTL of the
-freeze commit ae96010): the west column of covariance, template and twiddle
-buffers with their emptied channels, the four channel buffers along the south
-edge, the record buffer under the notch, and the open notch at the northeast.
-The design is **not signed off**. The first full sign-off run ended in SIGNOFF
-FAIL with 21 checks passed and 8 failed, and every miss stands in
-signoff/pending.
+The picture is the final database of run 2026-12-23-reroute (flow scripts of
+commit 10dfb12, RTL of the freeze commit ae96010): the west column of
+covariance, template and twiddle buffers with their emptied channels, the four
+channel buffers along the south edge, the record buffer under the notch, and
+the open notch at the northeast. The design is **not signed off**. Its full
+sign-off run passed routing, LVS, parasitics, DRC and antennas and left
+electrical, slack and clocks open; every miss stands in signoff/pending.
 
 RTL freeze is declared on the RTL of commit ae96010 (three lanes), and the
 outline is frozen in flow/ofp/outline_frozen.tcl.
 
 ## Targets and results
 
-Figures come from run 2026-12-23-routed (runs/2026-12-23-routed.rst), whose
-sign-off figures are in runs/signoff.csv (written by `signoff run --record`),
-and from `make test` in CI.
+Figures come from run 2026-12-23-reroute (runs/2026-12-23-reroute.rst, flow
+of commit 10dfb12) and from `make test` in CI. runs/signoff.csv still holds
+the recorded figures of run 2026-12-23-routed, since the later run was not
+made with --record.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | event throughput (bench_event_cycles) | at most 11,000 cycles | 10,767 at three lanes | sign-off goals, workload run |
-| setup, func, slow corner with 1.134 derate | slack at least 0 | -0.242 ns on 5 endpoints; recovery -0.232 ns on 32 | sign-off slack |
-| hold, every mode and corner | slack at least 0 | +0.061 ns | sign-off slack |
-| clk_core insertion / skew | 3.0 ns / 0.6 ns | 2.128 ns / 0.938 ns on extracted parasitics (2.456 / 0.465 estimated after the tree) | scripts/clock_report.tcl |
-| transition 0.6 ns data, 0.35 ns clock | zero violations | 295 pins over at the slow corner | sign-off electrical |
-| clock pin slew at typical | 150 ps | 186 ps on 4 pins | sign-off clocks |
-| clock nets above the leaves on Metal4/Metal5, double width and spacing | zero exceptions | 1,719 exception shapes | scripts/clock_route_report.tcl |
-| routing, DRC, LVS | clean | 139 open clock nets, 246 DRC errors at them, all left by the ECO stage | sign-off routing, drc, lvs |
-| static IR drop | at most 3% per rail | passed at 34.0 mW of workload power | sign-off power, ir |
+| setup, func, slow corner with 1.134 derate | slack at least 0 | -0.295 ns on 3 endpoints; recovery met | sign-off slack |
+| hold, every mode and corner | slack at least 0 | +0.065 ns | sign-off slack |
+| clk_core insertion / skew | 3.0 ns / 0.6 ns | 2.471 ns / 0.667 ns extracted (0.579 before the ECO) | scripts/clock_report.tcl |
+| transition 0.6 ns data, 0.35 ns clock | zero violations | 157 pins over at the slow corner | sign-off electrical |
+| clock pin slew at typical / hclk port skew | 150 ps / 0.6 ns | passed / 0.626 ns | sign-off clocks |
+| clock nets above the leaves on Metal4/Metal5, double width and spacing | zero exceptions | 946 exception shapes | scripts/clock_route_report.tcl |
+| routing, DRC, LVS, antennas, parasitics | clean | passed | sign-off routing, drc, lvs, antenna, parasitics |
+| static IR drop | at most 3% per rail | passed at 34.9 mW of workload power | sign-off power, ir |
 | starting utilization of the L core | 52 +/- 0.5% | 51.99%, outline frozen | scripts/check_floorplan.tcl in CI |
 | size | about 32,000 instances | 56,513 synthesized cells | sign-off size |
 | RTL line and branch coverage | at least 90% | passed (98.7% lines, 95.9% branches at 6dd0c08) | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 control | passed, four survivors listed below | sign-off mutants |
-| scan shift through every chain | all 8 chains | passed on the final netlist | scripts/scan_shift.sh |
+| scan shift through every chain | all 8 chains | passed on the final netlist of run 2026-12-23-routed; not run on this one | scripts/scan_shift.sh |
 | four-state reset | no unknown control output | passed | scripts/reset_4state.sh in CI |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 8 checks open in signoff/pending | build/ofp/signoff |
+| make signoff from a clean checkout | runs to the end | ran in 99 min at commit 32db49c, SIGNOFF OPEN | runs/2026-12-23-reroute.rst |
+| sign-off | SIGNOFF PASS | not signed off: electrical, slack, clocks open in signoff/pending | build/ofp/signoff_A |
 
 ## State
 
@@ -76,25 +77,21 @@ Closed:
 
 Open:
 
-- The ECO stage breaks routing. Its detailed route on the routed database
-  left 139 clock nets with the double-width rule open, with 245 Min_Area
-  markers (routing, lvs, parasitics and drc in signoff/pending). The database
-  before the ECO passed the routing check. A trial that routed only the
-  changed nets after an incremental global route lost the same clock wires
-  at the same places, and more nets besides, so the cause is the detailed
-  router's second pass over existing wires with a non-default rule; that
-  trial brought slew to 74 pins, antennas to none and setup to -0.224 ns
-  (runs/2026-12-23-routed.rst). Its script is not committed.
-- Slew: 295 pins over the limit at the slow corner, mostly the SRAM write-data
-  inputs, whose nets run from one channel to the next around the macros. The
-  placement estimate met them, and the ECO's buffers were sized without a
-  routed length.
-- Setup misses by 0.242 ns on five paths into u_chan_buf[0], and recovery by
-  0.232 ns on 32 registers of the core reset.
-- The clock tree was balanced on placement wire estimates. On extracted
-  wires the skew is 0.938 ns against 0.6 ns, and 4 flops of the hclk write-data
-  tree see 186 ps of clock slew at typical. The clock routing report counts
-  1,719 exception shapes.
+- Slew: 157 pins over the limit at the slow corner, mostly SRAM write-data
+  inputs whose nets run from one channel to the next around the macros (up to
+  3.0 ns). The repair on the global route buffers them along the straight
+  Steiner path and does not see the detour.
+- Setup misses by 0.295 ns on three lane endpoints under sign-off, where the
+  flow's own timing of the same database read -0.045 ns.
+- hclk port skew is 0.626 ns against 0.6 ns (7 of 89 port registers).
+- clk_core skew is 0.667 ns on extracted wires against 0.6 ns. The tree met it
+  before the ECO (0.579 ns); the ECO's fresh route and its balancing on
+  approximate arrivals moved it. The clock routing report counts 946
+  exception shapes, mostly Metal2 and Metal3 jogs of 2 to 7 um between a pin
+  and its Metal4 landing.
+- `make signoff` ran as a whole from a clean checkout only at commit 32db49c;
+  the flow of 10dfb12 was built with `make eco gds` and signed off by hand,
+  and its hand-off views and scan shift were not rerun.
 - The locked limit `cells = 64000` of signoff/ofp.limits.toml is twice the
   requirements' estimate of about 32,000 instances, so sign-off's size check
   allows up to 96,000 synthesized cells. The design has 56,513. The locked
