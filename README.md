@@ -71,7 +71,8 @@ Closed:
   and `make signoff`.
 - Sign-off checks that pass: lock, design, bench, coverage, mutants, gatesim,
   size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
-  corners, constrained, sdc, exceptions, goals.
+  corners, constrained, sdc, exceptions, goals, and on run
+  2026-12-23-reroute also routing, lvs, parasitics, drc and antenna.
 - Feed points of the chip's TopMetal2 straps for the IR check
   (signoff/ofp.power.toml from scripts/feed_points.tcl).
 
