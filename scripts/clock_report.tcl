@@ -51,16 +51,19 @@ foreach {name value} [list SIGNOFF_MODE func SIGNOFF_CORNER $corner SIGNOFF_ROLE
 read_sdc $root/constraints/ofp_func.sdc
 set_propagated_clock [all_clocks]
 
-# parasitics
+# parasitics, with the slow corner's capacitance scale as the flow and sign-off apply it
+source $root/flow/lib/common.tcl
+set ::flow_corners [list slow]
+set ::build_dir [file dirname [file normalize $::env(DATABASE)]]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     require $::env(SPEF)
-    read_spef $::env(SPEF)
-    set parasitics "SPEF $::env(SPEF)"
+    flow_read_spef $::env(SPEF)
+    set parasitics "SPEF $::env(SPEF), capacitance x[flow_capacitance_scale slow]"
 } else {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    source $root/flow/ofp/clock_rc.tcl
+    flow_source_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    flow_source_rc $root/flow/ofp/clock_rc.tcl
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set parasitics "estimated from placement, capacitance x[flow_capacitance_scale slow]"
 }
 
 # sinks

@@ -149,28 +149,6 @@ proc clock_nets_without_rule {ports} {
     }]
 }
 
-# the read registers' clock pins behind each macro's clock pin
-proc macro_read_clocks {clock_pin output_prefix} {
-    set reads [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock] || [$inst findITerm $clock_pin] eq "NULL"} {
-            continue
-        }
-        dict set reads [$inst findITerm $clock_pin] \
-            [lmap pair [read_registers $inst $output_prefix] {[lindex $pair 0] findITerm CLK}]
-    }
-    return $reads
-}
-
-# A macro's clock pin may come no later than its earliest read register, less a margin.
-proc eco_macro_clock_bound {iterm} {
-    if {![dict exists $::eco_macro_reads $iterm]} {
-        return ""
-    }
-    set reads [dict get $::eco_macro_reads $iterm]
-    return [expr {[tcl::mathfunc::min {*}[lmap read $reads {pin_arrival $read}]] - $::eco_macro_margin}]
-}
-
 # the highest number that instances named prefix_N carry
 proc highest_index {prefix} {
     set highest 0
@@ -187,4 +165,52 @@ proc clock_sink_spread {port} {
     set tree [clock_tree_nets $port]
     set arrivals [lmap iterm [subtree_sinks $tree [lindex [dict keys $tree] 0]] {pin_arrival $iterm}]
     return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# instances of the registers on port paths: those that an input reaches through logic alone, and
+# those that reach an output so
+proc port_registers {} {
+    set insts [dict create]
+    foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+        if {![$pin is_top_level_port]} {
+            dict set insts [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {![$pin is_top_level_port]} {
+            dict set insts [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    return $insts
+}
+
+# Port registers whose clock comes more than limit ahead of the mean arrival over all sinks of the
+# clock get a buffer of their own for each leaf net, which delays them toward the mean. The clocks
+# check holds each port register to the mean within its bar.
+proc delay_early_port_registers {port limit master} {
+    set tree [clock_tree_nets $port]
+    set sinks [subtree_sinks $tree [lindex [dict keys $tree] 0]]
+    set arrivals [lmap iterm $sinks {pin_arrival $iterm}]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+    set ports [port_registers]
+    set groups [dict create]
+    set late 0
+    foreach iterm $sinks arrival $arrivals {
+        if {![dict exists $ports [[$iterm getInst] getName]]} {
+            continue
+        }
+        if {$arrival - $mean > $limit} {
+            incr late
+        } elseif {$mean - $arrival > $limit} {
+            dict lappend groups [$iterm getNet] $iterm
+        }
+    }
+    set added 0
+    dict for {net loads} $groups {
+        buffer_loads $net $loads $master [format "clkport_%d" [incr ::clock_port_index]]
+        incr added
+    }
+    puts [format "%s: mean sink arrival %.3f ns, %d port register groups delayed, %d port registers late by more than %.3f ns" \
+        $port $mean $added $late $limit]
+    return $added
 }

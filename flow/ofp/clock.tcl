@@ -24,7 +24,7 @@ set repair_tns_percent 100
 set repair_passes 10
 
 flow_load 3_place {slow fast}
-source $flow_root/flow/ofp/clock_rc.tcl
+flow_source_rc $flow_root/flow/ofp/clock_rc.tcl
 flow_read_sdc $sdc_func func $signoff_corner(slow) slow
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

@@ -16,7 +16,8 @@ set slew_margin 20
 set cap_margin 20
 set setup_margin 0.05
 set grt_setup_margin 0.0
-set hold_margin 0.05
+# sign-off read -0.020 ns of hold after a fresh route whose repair held 0.05 ns
+set hold_margin 0.1
 set repair_passes 10
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 50
@@ -27,11 +28,12 @@ set end_iteration 64
 # allows 150 ps at the typical corner)
 set clock_leaf_slew 0.12
 set clock_leaf_span 150.0
-# balancing on the extracted wires
+# skew over clk_core sinks above which the ECO runs
 set skew_target 0.45
-set balance_step 0.03
-set balance_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-set eco_macro_margin 0.05
+# hclk port registers more than this ahead of the mean sink arrival get a buffer (about 0.15 ns at
+# the slow corner) on their clock; the clocks check allows 0.6 ns
+set port_register_limit 0.5
+set port_register_master sg13g2_buf_2
 # clock stage spreading, as in the clock stage
 set gcell_um 7.2
 set spread_reach 3
@@ -41,7 +43,7 @@ set hold_fix_index 0
 set hold_fix_setup_room 1.5
 
 flow_load 6_1_fill {slow fast}
-source $flow_root/flow/ofp/clock_rc.tcl
+flow_source_rc $flow_root/flow/ofp/clock_rc.tcl
 set ::clock_tree_built 1
 flow_read_sdc $sdc_func func $signoff_corner(slow) slow
 set_propagated_clock [all_clocks]
@@ -51,9 +53,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # The parasitics come from the finish stage's SPEF, because extraction in this session would drop
 # the router's patches and leave wires that the detailed router refuses (DRT-1010).
 flow_require $build_dir/6_1_fill.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_1_fill.spef
-}
+flow_read_spef $build_dir/6_1_fill.spef
 report_corner_slack [flow_report 6_2_eco timing_before]
 report_check_types -max_slew -max_capacitance -violators > [flow_report 6_2_eco electrical_before]
 set misses [regexp -all {VIOLATED} [read_text [flow_report 6_2_eco electrical_before]]]
@@ -78,14 +78,12 @@ if {$late - $early > $skew_target} {
 if {$misses} {
     set before [net_pins]
     remove_fillers
-    # clock skew on the extracted wires, with SRAM clock pins held ahead of their read registers
-    set eco_macro_reads [macro_read_clocks A_CLK A_DOUT]
-    set clock_balance_index [highest_index clkbal]
-    puts "[balance_clock_tree clk_core $skew_target $balance_masters $balance_step eco_macro_clock_bound] clock stages put in"
-    lassign [clock_sink_spread clk_core] early late
-    puts [format "clk_core sinks from %.3f to %.3f ns after balancing" $early $late]
+    # The tree is not balanced again here: in run 2026-12-23-reroute, 60 delay stages put in on the
+    # extracted arrivals left 0.667 ns of skew after the fresh route, and a trial without them 0.655.
     set clock_leaf_index [highest_index clkleaf]
     puts "[split_slow_clock_leaves {clk_core hclk clk_smp} $clock_leaf_slew $clock_leaf_span sg13g2_buf_4] buffers put in on spread clock leaf nets"
+    set clock_port_index [highest_index clkport]
+    puts "[delay_early_port_registers hclk $port_register_limit $port_register_master] buffers put in ahead of early hclk port registers"
     unset_case_analysis [get_ports $scan_enable_port]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis 0 [get_ports $scan_enable_port]
@@ -129,9 +127,7 @@ puts "saved $build_dir/final.odb"
 
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
-}
+flow_read_spef $build_dir/final.spef
 foreach corner {slow fast} {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
         -fields {slew cap fanout} > [flow_report 6_final timing_max_$corner]

@@ -22,9 +22,7 @@ set_propagated_clock [all_clocks]
 # every corner in this session (hold came out 0.5 ns worse than sign-off's).
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/6_1_fill.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_1_fill.spef
-}
+flow_read_spef $build_dir/6_1_fill.spef
 foreach corner {slow fast} {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
         -fields {slew cap fanout} > [flow_report 6_1_fill timing_max_$corner]

@@ -416,7 +416,7 @@ switch $view {
         set block [ord::get_db_block]
         if {$write_views} {
             flow_require $spef_file
-            read_spef $spef_file
+            flow_read_spef $spef_file
 
             # drivers without parasitics are allowed only where their net has no load (CTS dummy loads,
             # unused inputs)
@@ -582,7 +582,8 @@ switch $view {
             error "[expr {$signal_nets - $routed_nets}] of $signal_nets signal nets are not routed, so there is nothing to extract"
         }
 
-        # The rules file holds one process model, so one SPEF serves every corner.
+        # The rules file holds one process model, so one SPEF serves every corner; each corner's
+        # capacitance spread is applied where it is read (flow_read_spef).
         if {$write_views} {
             extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
             write_spef $spef_file.part
