@@ -168,4 +168,8 @@ signoff: gds check_power_feeds
 		$(OPENROAD) scripts/clock_report.tcl || status=1; \
 	DATABASE=$(BUILD)/final.odb REPORT=$(BUILD)/reports/clock_route_report.rpt \
 		$(OPENROAD) scripts/clock_route_report.tcl || status=1; \
+	for corner in slow fast; do \
+		DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CORNER=$$corner \
+		REPORT=$(BUILD)/reports/sram_paths_$$corner.rpt $(OPENROAD) scripts/sram_paths.tcl || status=1; \
+	done; \
 	exit $$status

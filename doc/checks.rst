@@ -7,7 +7,8 @@ delay, skew and routing of the clock tree. Each script exits with 0 only when
 its check passes. It exits with 1 when the check fails and also when it cannot
 run, which includes a missing tool, input file or report section, an output
 line that it cannot parse, a crash and a time-out. Scratch files and reports
-are written under build/checks/.
+are written under build/checks/. A fifth script, scripts/sram_paths.tcl,
+reports the SRAM paths of a routed database.
 
 ================================  ====================================  ==================================
 script                            input                                 result lines
@@ -17,7 +18,13 @@ scripts/scan_shift.sh             build/ofp/3_place.odb or a netlist    ``scan_s
 scripts/clock_report.tcl          database after the clock tree         ``FIGURE clock_insertion_ns``,
                                                                         ``FIGURE clock_skew_ns``
 scripts/clock_route_report.tcl    routed database                       ``FIGURE clock_route_exceptions``
+scripts/sram_paths.tcl            routed database and its SPEF          ``FIGURE sram_KIND_CORNER_ns``
 ================================  ====================================  ==================================
+
+scripts/sram_paths.tcl is a report, not a check: it exits with 1 only when it
+cannot run (a missing input, an unknown corner, an SRAM with no path of a
+kind), which was seen on a missing SPEF and on CORNER=typ, and never on a
+slack.
 
 Four-state reset
 ----------------
@@ -138,7 +145,9 @@ constraints/ofp_func.sdc with SIGNOFF_MODE func, SIGNOFF_CORNER
 slow_1p08V_125C and SIGNOFF_ROLE slow, so the late derate of 1.134 applies,
 and sets every clock propagated. Parasitics come from the SPEF when one is
 given, and are otherwise estimated from placement with the platform's layer
-and wire resistance and capacitance.
+and wire resistance and capacitance and flow/ofp/clock_rc.tcl. Either way the
+capacitance carries the slow corner's scale of 1.12, as the flow and sign-off
+apply it (doc/routing.rst).
 
 The sinks are the clock pins of every register clocked on the rising edge of
 clk_core, which includes the flops and the SRAM clock pins (A_CLK) but not the
@@ -247,3 +256,16 @@ exceptions are Metal2 and Metal3 segments of up to 41 um with their vias. The
 global router's guides on the lower layers cover a whole routing cell around
 each pin, and the detailed router used them, so the clock layer setting alone
 does not reach zero exceptions.
+
+SRAM paths
+----------
+
+``DATABASE=FILE.odb SPEF=FILE CORNER=slow|fast [KIT_DIR=DIR] [REPORT=FILE]
+openroad -no_init -exit scripts/sram_paths.tcl`` times a routed database in
+func at one corner (constraints/ofp_func.sdc with the corner's role, the
+graded Liberty and SRAM views of build/ofp/kit, the flow's nominal SPEF read
+with the corner's capacitance scale). For each SRAM it prints the worst path
+of four kinds with its slack and its two ends: read_setup and read_hold from
+the clock pin A_CLK through A_DOUT to the read registers, and input_setup and
+input_hold into every other input pin. ``make signoff`` writes it for the slow
+and the fast corner to build/ofp/reports/sram_paths_CORNER.rpt.
