@@ -106,8 +106,10 @@ Each Liberty file is written in a session of its own that loads only that
 corner's views: the graded standard-cell Liberty of build/ofp/kit and the SRAM
 views of the same corner (fast_1p32V_m55C for the fast corner). With several
 corners loaded, write_timing_model gives every corner the delays of the first.
-The session reads ofp.spef, the func SDC with SIGNOFF_MODE, SIGNOFF_CORNER and
-SIGNOFF_ROLE set for the corner, and sets every clock propagated.
+The session reads ofp.spef with the corner's capacitance scale (x1.12 slow,
+x1 typical, x0.88 fast, as sign-off reads the nominal rules), the func SDC
+with SIGNOFF_MODE, SIGNOFF_CORNER and SIGNOFF_ROLE set for the corner, and
+sets every clock propagated.
 
 ==========  ====================  =====================  ==================
 file        corner                library                late derate
@@ -144,8 +146,9 @@ Parasitics
 ----------
 
 The platform's rules file holds a single process model (DensityModel 0), so
-extract_parasitics has no corner to choose and one ofp.spef serves every
-corner. The extraction does not scale wire resistance with temperature.
+extract_parasitics has no corner to choose and one nominal ofp.spef serves
+every corner; the chip's timing applies the corner's capacitance scale as
+above. The extraction does not scale wire resistance with temperature.
 OpenRCX extracts nothing from an unrouted database and then skips write_spef
 without an error, so the script refuses to extract unless every signal net
 with two or more terminals has routed wires. The extraction drops the

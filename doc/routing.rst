@@ -74,6 +74,18 @@ of skew on the estimate and 0.97 ns on the extracted wires of run
 shrank. The file sets 7.3e-4 kOhm/um, the mean over the fifteen longest clock
 nets above the leaves in that run's SPEF, and keeps the platform's capacitance.
 
+Every estimate and every reading of extracted parasitics carries the corner's
+capacitance scale (flow/lib/common.tcl): 1.12 at the slow corner (RC max),
+0.88 at the fast corner (RC min) and 1 at the typical one. Sign-off reads the
+kit's nominal extraction rules so, as the spread of the kit's other rule sets.
+flow_source_rc sources setRC.tcl and clock_rc.tcl once for each corner with
+the capacitance scaled, and flow_read_spef reads a nominal SPEF into each
+corner from a copy under build/ofp/parasitics whose ``*C_UNIT`` carries the
+scale. Without the scale the flow read -0.045 ns of setup on the final
+database of run 2026-12-23-reroute where sign-off read -0.295 ns; with it the
+final database of run 2026-12-23-capscale read -0.477 ns in the flow and
+-0.289 ns at sign-off.
+
 Once the tree is balanced, the clock stages on each net above the leaf level
 are moved apart (spread_clock_stages in flow/lib/cts.tcl). Two pins of one
 such net in the same or in neighbouring global-routing cells (7.2 um) share
@@ -248,14 +260,20 @@ detailed router refuses (DRT-1010). Where a setup or hold slack is negative at
 either corner, a pin is over the slew or capacitance limit, or the spread of
 clk_core arrivals is over 0.45 ns, it removes the fill and works in this order.
 
-1. The clock tree is balanced again on the extracted arrivals, as in the clock
-   stage (target 0.45 ns, steps of 0.03 ns), with each SRAM clock pin held
-   0.05 ns ahead of its earliest read register.
+1. The tree is not balanced again: in run 2026-12-23-reroute, 60 delay stages
+   put in on the extracted arrivals left 0.667 ns of skew after the fresh
+   route, and a trial without them 0.655 ns.
 2. A clock leaf net whose sinks see more than 0.12 ns of slew at the slow
    corner and lie more than 150 um apart gets a sg13g2_buf_4 for each group of
-   sinks (the clocks check allows 150 ps at the typical corner).
+   sinks (the clocks check allows 150 ps at the typical corner). An hclk
+   port register whose clock comes more than 0.5 ns ahead of the mean arrival
+   over every hclk sink gets a sg13g2_buf_2 on its clock (one for each leaf
+   net), since the clocks check holds port registers within 0.6 ns of the
+   mean. Port registers are those that an input reaches, or that reach an
+   output, through logic alone.
 3. repair_design with margins of 20% (scan_en freed), repair_timing for setup
-   and for hold with margins of 0.05 ns, and a delay cell
+   with a margin of 0.05 ns and for hold with 0.1 ns (run 2026-12-23-reroute's
+   trial without balancing read -0.020 ns of hold at sign-off with 0.05 ns), and a delay cell
    (sg13g2_dlygate4sd3_1) ahead of each hold endpoint that repair_timing left,
    where the pin has at least 1.5 ns of setup slack.
 4. Cells whose nets did not change are locked while the new and resized cells

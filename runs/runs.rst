@@ -15,4 +15,5 @@ run                         commit   lanes  stage     WNS (ns)  TNS (ns)  hold  
 2026-12-22-cts-grt-trial    3e10279  3      grt       -0.15     -0.22     -0.31  17,761              56,523 synth
 2026-12-23-routed           d68c415  3      signoff   -0.242    -0.70     +0.06  0         246  56,513 synth
 2026-12-23-reroute          10dfb12  3      signoff   -0.295    -0.67     +0.07  0         0    56,513 synth
+2026-12-23-capscale         18ce855  3      signoff   -0.289    -0.44     +0.07  0         0    56,513 synth
 ==========================  =======  =====  ========  ========  ========  =====  ========  ===  ==============

@@ -12,45 +12,47 @@ belongs to the chip's front-end block. It is qualified for 15 years of
 unattended operation, so its sign-off carries an 8% aging derate, tightened
 transition limits and a clock-routing rule.
 
-![routed layout](runs/2026-12-23-reroute.png)
+![routed layout](runs/2026-12-23-capscale.png)
 
-The picture is the final database of run 2026-12-23-reroute (flow scripts of
-commit 10dfb12, RTL of the freeze commit ae96010): the west column of
+The picture is the final database of run 2026-12-23-capscale (flow scripts of
+commit 18ce855, RTL of the freeze commit ae96010): the west column of
 covariance, template and twiddle buffers with their emptied channels, the four
 channel buffers along the south edge, the record buffer under the notch, and
-the open notch at the northeast. The design is **not signed off**. Its full
-sign-off run passed routing, LVS, parasitics, DRC and antennas and left
-electrical, slack and clocks open; every miss stands in signoff/pending.
+the open notch at the northeast. The design is **not signed off**. Its
+recorded full sign-off run ended SIGNOFF OPEN: 26 checks passed, among them
+routing, LVS, parasitics, DRC and antennas, and electrical, slack and clocks
+are open; every miss stands in signoff/pending.
 
 RTL freeze is declared on the RTL of commit ae96010 (three lanes), and the
 outline is frozen in flow/ofp/outline_frozen.tcl.
 
 ## Targets and results
 
-Figures come from run 2026-12-23-reroute (runs/2026-12-23-reroute.rst, flow
-of commit 10dfb12) and from `make test` in CI. runs/signoff.csv still holds
-the recorded figures of run 2026-12-23-routed, since the later run was not
-made with --record.
+Figures come from run 2026-12-23-capscale (runs/2026-12-23-capscale.rst):
+`make signoff` from a clean clone of commit 18ce855 and `signoff run
+signoff/ofp.toml --record` on its build, whose figures are in
+runs/signoff.csv; and from `make test` in CI.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | event throughput (bench_event_cycles) | at most 11,000 cycles | 10,767 at three lanes | sign-off goals, workload run |
-| setup, func, slow corner with 1.134 derate | slack at least 0 | -0.295 ns on 3 endpoints; recovery met | sign-off slack |
-| hold, every mode and corner | slack at least 0 | +0.065 ns | sign-off slack |
-| clk_core insertion / skew | 3.0 ns / 0.6 ns | 2.471 ns / 0.667 ns extracted (0.579 before the ECO) | scripts/clock_report.tcl |
-| transition 0.6 ns data, 0.35 ns clock | zero violations | 157 pins over at the slow corner | sign-off electrical |
-| clock pin slew at typical / hclk port skew | 150 ps / 0.6 ns | passed / 0.626 ns | sign-off clocks |
-| clock nets above the leaves on Metal4/Metal5, double width and spacing | zero exceptions | 946 exception shapes | scripts/clock_route_report.tcl |
+| setup, func, slow corner with 1.134 derate | slack at least 0 | -0.289 ns on 2 endpoints; recovery met | sign-off slack |
+| hold, every mode and corner | slack at least 0 | +0.066 ns | sign-off slack |
+| clk_core insertion / skew | 3.0 ns / 0.6 ns | 2.222 ns / 0.557 ns extracted, passed | scripts/clock_report.tcl |
+| transition 0.6 ns data, 0.35 ns clock | zero violations | 68 pins over at the slow corner, 7 at typical, 9 at fast | sign-off electrical |
+| clock pin slew at typical / hclk port skew | 150 ps / 0.6 ns | 155.7 ps on 4 pins / 0.620 ns on 1 register | sign-off clocks |
+| clock nets above the leaves on Metal4/Metal5, double width and spacing | zero exceptions | 985 exception shapes | scripts/clock_route_report.tcl |
 | routing, DRC, LVS, antennas, parasitics | clean | passed | sign-off routing, drc, lvs, antenna, parasitics |
-| static IR drop | at most 3% per rail | passed at 34.9 mW of workload power | sign-off power, ir |
+| static IR drop | at most 3% per rail | 0.11%, passed at 35.3 mW of workload power | sign-off power, ir |
+| SRAM read path and input hold, slow and fast | slack at least 0 | read setup +0.919 ns at slow, input hold +0.115 ns at fast | scripts/sram_paths.tcl, runs/2026-12-23-capscale-sram.rpt |
 | starting utilization of the L core | 52 +/- 0.5% | 51.99%, outline frozen | scripts/check_floorplan.tcl in CI |
 | size | about 32,000 instances | 56,513 synthesized cells | sign-off size |
 | RTL line and branch coverage | at least 90% | passed (98.7% lines, 95.9% branches at 6dd0c08) | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 control | passed, four survivors listed below | sign-off mutants |
-| scan shift through every chain | all 8 chains | passed on the final netlist of run 2026-12-23-routed; not run on this one | scripts/scan_shift.sh |
+| scan shift through every chain | all 8 chains | passed on the final netlist | scripts/scan_shift.sh |
 | four-state reset | no unknown control output | passed | scripts/reset_4state.sh in CI |
-| make signoff from a clean checkout | runs to the end | ran in 99 min at commit 32db49c, SIGNOFF OPEN | runs/2026-12-23-reroute.rst |
-| sign-off | SIGNOFF PASS | not signed off: electrical, slack, clocks open in signoff/pending | build/ofp/signoff_A |
+| make signoff from a clean checkout | runs to the end | ran in 165 min at commit 18ce855 | runs/2026-12-23-capscale.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: electrical, slack, clocks in signoff/pending | runs/signoff.csv |
 
 ## State
 
@@ -71,28 +73,34 @@ Closed:
   and `make signoff`.
 - Sign-off checks that pass: lock, design, bench, coverage, mutants, gatesim,
   size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
-  corners, constrained, sdc, exceptions, goals, and on run
-  2026-12-23-reroute also routing, lvs, parasitics, drc and antenna.
+  corners, constrained, sdc, exceptions, goals, routing, lvs, parasitics,
+  drc and antenna (run 2026-12-23-capscale).
+- clk_core skew 0.557 ns and insertion 2.222 ns on extracted wires at the slow
+  corner with the aging derate and sign-off's capacitance scale.
+- The flow gives its estimates and every SPEF it reads sign-off's corner
+  capacitance spread (x1.12 slow, x0.88 fast), so its repairs see the slow
+  corner as sign-off does (doc/routing.rst).
+- `make signoff` from a clean checkout of the flow as committed, with the
+  hand-off views and scan shift on the final netlist.
 - Feed points of the chip's TopMetal2 straps for the IR check
   (signoff/ofp.power.toml from scripts/feed_points.tcl).
 
 Open:
 
-- Slew: 157 pins over the limit at the slow corner, mostly SRAM write-data
-  inputs whose nets run from one channel to the next around the macros (up to
-  3.0 ns). The repair on the global route buffers them along the straight
-  Steiner path and does not see the detour.
-- Setup misses by 0.295 ns on three lane endpoints under sign-off, where the
-  flow's own timing of the same database read -0.045 ns.
-- hclk port skew is 0.626 ns against 0.6 ns (7 of 89 port registers).
-- clk_core skew is 0.667 ns on extracted wires against 0.6 ns. The tree met it
-  before the ECO (0.579 ns); the ECO's fresh route and its balancing on
-  approximate arrivals moved it. The clock routing report counts 946
-  exception shapes, mostly Metal2 and Metal3 jogs of 2 to 7 um between a pin
-  and its Metal4 landing.
-- `make signoff` ran as a whole from a clean checkout only at commit 32db49c;
-  the flow of 10dfb12 was built with `make eco gds` and signed off by hand,
-  and its hand-off views and scan shift were not rerun.
+- Slew: 68 pins over the limit at the slow corner (7 at typical, 9 at fast).
+  Most are nets between two repair buffers of the global-route stage whose
+  detailed route runs longer than their global route (worst 1.727 ns); at the
+  fast corner some SRAM BIST inputs reach 0.540 ns against 0.38 ns.
+- Setup misses by 0.289 ns on two endpoints of the peak detector on the
+  channel write data (u_fft_addr.cycle to u_bfp.inv_pending, about 30 logic
+  levels). A further RTL pipeline stage there is not made; RTL is frozen.
+- hclk port skew is 0.620 ns against 0.6 ns on one port register
+  (u_ahb_slave.state[0]), which the ECO's port-register buffers missed; clock
+  pin slew reads 155.7 ps against 150 ps at typical on 4 lane-2 flops.
+- The clock routing report counts 985 exception shapes, mostly Metal2 and
+  Metal3 jogs of 2 to 8 um between a pin and its Metal4 landing, beyond the
+  report's 2 um pin-access reach. About a third lie beside a TopMetal1
+  strap's via column; the rest have no cause found yet.
 - The locked limit `cells = 64000` of signoff/ofp.limits.toml is twice the
   requirements' estimate of about 32,000 instances, so sign-off's size check
   allows up to 96,000 synthesized cells. The design has 56,513. The locked
@@ -136,7 +144,7 @@ database and the scan shift through every chain.
 | `make check` | scripts/check_floorplan.tcl on the placed database |
 | `make early` | `signoff run signoff/ofp.toml --early build/ofp/3_place.odb` |
 | `make test` | model tests, reset simulation, bench, coverage and mutants |
-| `make signoff` | everything to GDS, the views, the full sign-off run and the own checks; fails unless all pass and sign-off says PASS |
+| `make signoff` | everything to GDS, the views, the full sign-off run, the own checks and the SRAM path report at slow and fast; fails unless all pass and sign-off says PASS |
 
 Each stage keeps a content-hash stamp and reruns only when its inputs change.
 `build/` may be a link to a cache folder; everything rebuilds from the
