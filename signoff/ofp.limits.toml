@@ -69,6 +69,12 @@ load_ff = 10
 figure = "bench_event_cycles"
 max = 11000
 
+# frozen outline, bounding box of the L (2534.40 x 1806.84 um)
+[[goal]]
+figure = "die_area_um2"
+min = 4575000
+max = 4580000
+
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
