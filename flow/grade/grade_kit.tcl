@@ -15,8 +15,12 @@ source $grade_file
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set libraries {}
+# The standard cells come from the OpenROAD platform (Liberty revision 0.1.3), which sign-off times
+# with. The kit's revision 0.1.4 reads about 0.2 ns slower on a 30-level path, so repairs on it aim
+# at a figure that sign-off does not see.
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
-    lappend libraries $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+    lappend libraries $platform_lib/sg13g2_stdcell_$corner.lib
 }
 foreach size {512x64 512x32 64x64} {
     foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
