@@ -118,3 +118,10 @@ reason = "an AHB-Lite slave without bursts needs only htrans[1] to tell a transf
 what = "unread_input"
 names = ["scan_mode"]
 reason = "kept for the chip's test controller; the clock gates and SRAM wrappers take scan_en as their test enable"
+
+# runs beyond the twelve of design.json
+[[extra_bench]]
+top = "ofp_tb"
+files = ["tb/ofp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=resetrandom +seed=12", "+test=resetrandom +seed=13 +period_ns=11.3"]

@@ -1259,6 +1259,152 @@ module ofp_tb;
     check_after_results("resetmin end", 0, 1);
   endtask
 
+  // traffic for the random-state resets
+  bit traffic_stop = 0;
+  int traffic_words = 0;
+  real last_word_at = 0.0;
+
+  task automatic traffic_samples(ref int next_record);
+    int base;
+    int sent;
+    base = results_presented;
+    sent = 0;
+    smp_idle(1);
+    while (!traffic_stop && rst_smp_n && rst_core_n) begin
+      if (sent >= 2) wait (results_presented >= base + sent - 1 || traffic_stop);
+      if (sent >= 1) smp_idle(40);
+      if (traffic_stop) break;
+      traffic_words = 0;
+      for (int n = 0; n < RECORD_WORDS; n++) begin
+        if (!rst_smp_n || !rst_core_n) break;
+        smp_data <= #SKEW records[next_record * RECORD_WORDS + n];
+        smp_valid <= #SKEW 1;
+        smp_start <= #SKEW n == 0;
+        @(posedge clk_smp);
+        traffic_words++;
+      end
+      smp_valid <= #SKEW 0;
+      smp_start <= #SKEW 0;
+      if (traffic_words < RECORD_WORDS) break;
+      last_word_at = $realtime;
+      expect_record(next_record);
+      next_record = (next_record + 1) % record_count;
+      sent++;
+    end
+  endtask
+
+  task automatic traffic_host();
+    logic [31:0] value;
+    logic error;
+    logic done;
+    logic [15:0] addresses [4];
+    addresses = '{ADDR_STATUS, ADDR_EVENT_COUNT, ADDR_SHIFTS, ADDR_EXPONENTS};
+    while (!traffic_stop && hresetn) begin
+      ahb_single(0, addresses[random_range(0, 3)], 0, 3'd2, value, error, done);
+      repeat (random_range(0, 6)) @(posedge hclk);
+    end
+  endtask
+
+  task automatic traffic_ready();
+    while (!traffic_stop) begin
+      @(posedge clk_core);
+      evt_ready <= #SKEW random_word() % 4 != 0;
+    end
+    evt_ready <= #SKEW 1;
+  endtask
+
+  // one or all resets at the minimum length, at a random moment of traffic
+  task automatic random_reset(int kind, ref int next_record);
+    string label;
+    real asserted;
+    int words;
+    bit complete;
+    logic [31:0] trunc;
+    label = kind == 0 ? "hresetn" : kind == 1 ? "rst_smp_n" : kind == 2 ? "rst_core_n" : "all three resets";
+    traffic_stop = 0;
+    fork
+      traffic_samples(next_record);
+      traffic_host();
+      traffic_ready();
+      begin
+        #(2000.0 + 100000.0 * random_fraction());
+        asserted = $realtime;
+        if (kind == 0 || kind == 3) hresetn = 0;
+        if (kind == 1 || kind == 3) rst_smp_n = 0;
+        if (kind >= 2) rst_core_n = 0;
+        words = traffic_words;
+        complete = words == RECORD_WORDS && asserted - last_word_at < 4.0 * smp_period;
+        traffic_stop = 1;
+        if (kind >= 2) expected_results.delete();
+        fork
+          if (kind == 0 || kind == 3) begin hold_reset(asserted); @(posedge hclk); hresetn <= #SKEW 1; end
+          if (kind == 1 || kind == 3) begin hold_reset(asserted); @(posedge clk_smp); rst_smp_n <= #SKEW 1; end
+          if (kind >= 2) core_reset_release(asserted);
+        join
+
+        // first access in the first cycle after a reset of one domain
+        if (kind == 0) reg_write(ADDR_CTRL, 1);
+        if (kind == 1) begin
+          expect_record(next_record);
+          send_record(next_record);
+          next_record = (next_record + 1) % record_count;
+        end
+      end
+    join
+    note($sformatf("%s at %0.1f ns, %0d words of the record in progress", label, asserted, words));
+
+    case (kind)
+      0: begin
+        reg_expect(ADDR_SHIFTS, regs[0], "SHIFTS after hresetn alone");
+        reg_expect(ADDR_CTRL, 1, "CTRL written in the first cycle after hresetn alone");
+      end
+      1: begin
+        smp_idle(8);
+        reg_read(ADDR_TRUNC_COUNT, trunc);
+        if (complete && trunc == 1) begin
+          expected_results.delete(expected_results.size() - 2);
+          note("record whose last sample was crossing dropped");
+        end else if (trunc != ((words > 0 && words < RECORD_WORDS) ? 1 : 0))
+          fail($sformatf("TRUNC_COUNT %0d after rst_smp_n with %0d words sent", trunc, words));
+        reg_write(ADDR_TRUNC_COUNT, 0);
+      end
+      default: begin
+        repeat (3) @(posedge hclk);
+        reg_expect(ADDR_CTRL, 0, {"CTRL after ", label});
+        reg_expect(ADDR_STATUS, 0, {"STATUS after ", label}, 32'h5);
+        reg_expect(ADDR_SHIFTS, 0, {"SHIFTS after ", label});
+        reg_expect(ADDR_EVENT_COUNT, 0, {"EVENT_COUNT after ", label});
+        reg_expect(ADDR_DISCARD_COUNT, 0, {"DISCARD_COUNT after ", label});
+        reg_expect(ADDR_NOSTART_COUNT, 0, {"NOSTART_COUNT after ", label});
+        reg_read(ADDR_TRUNC_COUNT, trunc);
+        if (trunc > (kind == 3 ? 1 : 0)) fail($sformatf("TRUNC_COUNT %0d after %s", trunc, label));
+        reg_write(ADDR_TRUNC_COUNT, 0);
+        load_case(kind == 2 ? "pulse_pair" : "exponents");
+        load_tables();
+        reg_write(ADDR_CTRL, 1);
+        next_record = 0;
+        expect_record(0);
+        smp_idle(1);
+        send_record(0);
+        next_record = 1;
+      end
+    endcase
+    wait_results({"records after ", label});
+    wait_idle({"after ", label});
+    expect_counters(0, 0, 0, {"after ", label});
+  endtask
+
+  task automatic test_resetrandom();
+    int next_record;
+    load_case("workload");
+    power_up(RESET_NS);
+    load_tables();
+    reg_write(ADDR_CTRL, 1);
+    next_record = 0;
+    for (int kind = 0; kind < 4; kind++) random_reset(kind, next_record);
+    reg_expect(ADDR_EVENT_COUNT, results_seen, "EVENT_COUNT after the random-state resets");
+  endtask
+
   task automatic run_case(string name, bit one_at_a_time);
     load_case(name);
     reg_write(ADDR_CTRL, 0);
@@ -1357,6 +1503,7 @@ module ofp_tb;
       "backpressure": test_backpressure();
       "resets": test_resets();
       "resetmin": test_resetmin();
+      "resetrandom": test_resetrandom();
       "cases": test_cases();
       "window": test_window();
       default: fail({"unknown test ", test_name});
