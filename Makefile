@@ -19,7 +19,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export STAGE_DIR := $(abspath $(BUILD))
 export NETLIST
 
-.PHONY: kit synth outline floorplan scan pdn place check early test scan_shift cts grt route finish eco gds \
+.PHONY: kit synth outline floorplan scan pdn place check early test scan_shift scan_capture cts grt route finish eco gds \
 	power_feeds check_power_feeds signoff
 
 kit:
@@ -77,6 +77,10 @@ test:
 # scan shift through every chain of the placed netlist
 scan_shift: place
 	scripts/scan_shift.sh $(BUILD)/3_place.odb
+
+# capture cycles with scan_mode still 1, in which the SRAM enables must stay off
+scan_capture: place
+	scripts/scan_shift.sh --capture $(BUILD)/3_place.odb
 
 cts: place
 	$(STAGE) 4_cts -out $(BUILD)/4_cts.odb \

@@ -120,6 +120,20 @@ stream appears at its scan_out exactly once, after exactly the traced number
 of shifts. The flops start unknown, so nothing can match before the stream
 arrives. The run must end with ``SCAN PASS``.
 
+scan_mode stays 1 for the whole run, and the chip enable A_MEN of every one of
+the ten macros must be 0 at every rising clock edge, because the Interface
+chapter (Modes) holds the SRAM enables off in shift. The pins are read by
+hierarchical reference to the netlist's macro instances (``\u_rec_buf.u_macro``
+and the others). An enable that is 1 or unknown fails the run.
+
+``scripts/scan_shift.sh --capture`` (``make scan_capture`` on the placed
+database) adds four capture cycles after the shift. Before each, the chains
+are filled with zeros, ones, alternating bits or random bits, and then scan_en
+is 0 for one cycle while scan_mode stays 1. The enables must stay off in that
+capture cycle too. The present RTL does not read scan_mode, so the wrappers
+enable the macros whenever scan_en is 0, and this check fails. It is kept out
+of CI until the RTL gives scan_mode that function.
+
 =================================================  ======================================================
 input                                              result
 =================================================  ======================================================
@@ -130,6 +144,13 @@ its netlist with SCE of one hclk flop tied to 0    fail, ``chain 6: pattern afte
 a development database with 1,489 scan flops,      fail at the trace, ``chain 6: 95 flops`` and
 one SCD pin moved to skip a flop                   ``1488 flops on chains, but the netlist holds 1489``
 the same with SCE of one flop tied to 0            fail, ``the pattern never reached scan_out[6]``
+a placed database of the present RTL, 5,788        pass, chains of 859 and 860 flops on clk_core, 89 and
+scan flops, with the SRAM enable check             542, enables checked at 936 edges, none on
+the same netlist with ``--capture``                fail, ``SRAM enables 1111100000 at 106380.0 ns with
+                                                   scan_mode 1 and scan_en 0`` after the zero fill (record
+                                                   buffer and the four channel buffers), the same after
+                                                   the ones fill, ``0111100000`` after the alternating
+                                                   fill, none after the random fill
 =================================================  ======================================================
 
 Clock insertion and skew

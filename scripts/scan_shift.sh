@@ -1,7 +1,14 @@
 #!/bin/bash
-# usage: scripts/scan_shift.sh [DATABASE.odb | NETLIST.v]
-# The default input is the placed database of make place.
+# usage: scripts/scan_shift.sh [--capture] [DATABASE.odb | NETLIST.v]
+# The default input is the placed database of make place. --capture adds a capture cycle after each of
+# four chain fills, in which the SRAM enables must stay off because scan_mode is still 1.
 set -u -o pipefail
+
+capture=""
+if [ "${1:-}" = "--capture" ]; then
+    capture=+capture
+    shift
+fi
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
@@ -79,7 +86,7 @@ if [ $status -ne 0 ]; then
     head -20 "$out/compile.log"
     fail "iverilog exited with $status, see $out/compile.log"
 fi
-timeout 600 vvp -n "$out/sim.vvp" $plusargs > "$out/sim.log" 2>&1
+timeout 600 vvp -n "$out/sim.vvp" $plusargs $capture > "$out/sim.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "simulation timed out after 600 s"
 [ $status -ne 0 ] && fail "vvp exited with $status, see $out/sim.log"
@@ -87,10 +94,12 @@ status=$?
 # verdict
 awk '
     /^scan: chain [0-7] length / { chains++; print; next }
+    /^scan: capture after fill / { captures++; print; next }
+    /^scan: SRAM enables checked at [1-9]/ { enables++; print; next }
     /^SCAN PASS$/ { pass = 1; print; next }
     /^SCAN FAIL/ { failed++; print; next }
     /\$finish called at/ { next }
     { unparsed++; print "unparsed: " $0 }
-    END { exit !(pass && chains == 8 && !failed && !unparsed) }
-' "$out/sim.log" || fail "see $out/sim.log"
+    END { exit !(pass && chains == 8 && enables == 1 && captures == want_captures && !failed && !unparsed) }
+' want_captures=$([ -n "$capture" ] && echo 4 || echo 0) "$out/sim.log" || fail "see $out/sim.log"
 echo "scan_shift: PASS"

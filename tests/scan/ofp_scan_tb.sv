@@ -8,12 +8,15 @@ module ofp_scan_tb;
   localparam int PATTERN_BITS = MARKER_BITS + 64;
   localparam int MAX_LENGTH = 4000;
 
+  localparam int SRAMS = 10;
+
   logic clock = 1'b0;
+  logic scan_enable = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
-  // Data inputs stay unconnected. In shift every flop takes SCD, and the SRAM enables are held off
-  // by scan_en, so their unknown value reaches no flop.
+  // Data inputs stay unconnected. In shift every flop takes SCD, and the SRAM enables are held off,
+  // so their unknown value reaches no flop.
   ofp dut (
     .clk_core   (clock),
     .rst_core_n (1'b1),
@@ -21,7 +24,7 @@ module ofp_scan_tb;
     .hresetn    (1'b1),
     .clk_smp    (clock),
     .rst_smp_n  (1'b1),
-    .scan_en    (1'b1),
+    .scan_en    (scan_enable),
     .scan_mode  (1'b1),
 `ifdef SCALAR_SCAN_PORTS
     .\scan_in[0]  (scan_in[0]),
@@ -48,6 +51,33 @@ module ofp_scan_tb;
 
   // all three clocks at the shift period, in phase
   always #(PERIOD / 2) clock = !clock;
+
+  // chip enables of the macros, checked at every rising edge, since scan_mode stays 1
+  wire [SRAMS-1:0] sram_enable = {
+    dut.\u_rec_buf.u_macro .A_MEN,
+    dut.\u_chan_buf[0].u_macro .A_MEN,
+    dut.\u_chan_buf[1].u_macro .A_MEN,
+    dut.\u_chan_buf[2].u_macro .A_MEN,
+    dut.\u_chan_buf[3].u_macro .A_MEN,
+    dut.\u_cov_buf[0].u_macro .A_MEN,
+    dut.\u_cov_buf[1].u_macro .A_MEN,
+    dut.\u_tpl_buf[0].u_macro .A_MEN,
+    dut.\u_tpl_buf[1].u_macro .A_MEN,
+    dut.\u_twd_buf.u_macro .A_MEN
+  };
+
+  int enable_checks = 0;
+  int enable_failures = 0;
+
+  always @(posedge clock) begin
+    enable_checks++;
+    if (sram_enable !== '0) begin
+      enable_failures++;
+      if (enable_failures <= 5)
+        $display("SCAN FAIL: SRAM enables %b at %0.1f ns with scan_mode 1 and scan_en %b", sram_enable, $realtime,
+                 scan_enable);
+    end
+  end
 
   int length [CHAINS];
   bit inverted [CHAINS];
@@ -123,8 +153,26 @@ module ofp_scan_tb;
       end
     end
 
-    if (failures == 0) $display("SCAN PASS");
-    else $display("SCAN FAIL: %0d chain(s) failed", failures);
+    // capture with scan_en 0 and scan_mode 1, after each fill of the chains
+    if ($test$plusargs("capture")) begin
+      for (int fill = 0; fill < 4; fill++) begin
+        for (int shift = 0; shift < longest; shift++) begin
+          @(negedge clock);
+          for (int c = 0; c < CHAINS; c++)
+            scan_in[c] = fill == 0 ? 1'b0 : fill == 1 ? 1'b1 : fill == 2 ? 1'(shift % 2) : 1'(($urandom >> c) & 1);
+        end
+        @(negedge clock);
+        scan_enable = 1'b0;
+        @(negedge clock);
+        scan_enable = 1'b1;
+        $display("scan: capture after fill %0d", fill);
+      end
+    end
+
+    $display("scan: SRAM enables checked at %0d edges, %0d with an enable not 0", enable_checks, enable_failures);
+    if (failures == 0 && enable_failures == 0) $display("SCAN PASS");
+    if (failures > 0) $display("SCAN FAIL: %0d chain(s) failed", failures);
+    if (enable_failures > 0) $display("SCAN FAIL: SRAM enables on at %0d edges with scan_mode 1", enable_failures);
     $finish;
   end
 

@@ -115,7 +115,9 @@ Open:
   for any legal input; doc/testbench.rst gives the argument, which is written
   out by hand and not proved by a tool.
 - scan_mode is not read by the RTL; clock gates and SRAM wrappers use scan_en
-  as the test enable. It is listed as an unread input for sign-off.
+  as the test enable. It is listed as an unread input for sign-off. `make
+  scan_capture` therefore fails: in a capture cycle with scan_mode at 1 the
+  record buffer and the channel buffers are enabled (doc/checks.rst).
 - scripts/check_floorplan.tcl is meant for the placed database. On the final
   one its channel fill counts the filler cells, its chain trace stops at hold
   buffers and its notch item stops on an object without a box, so `make
@@ -144,6 +146,7 @@ database and the scan shift through every chain.
 | `make check` | scripts/check_floorplan.tcl on the placed database |
 | `make early` | `signoff run signoff/ofp.toml --early build/ofp/3_place.odb` |
 | `make test` | model tests, reset simulation, bench, coverage and mutants |
+| `make scan_capture` | capture cycles with scan_mode at 1, in which the SRAM enables must stay off (fails on the present RTL) |
 | `make signoff` | everything to GDS, the views, the full sign-off run, the own checks and the SRAM path report at slow and fast; fails unless all pass and sign-off says PASS |
 
 Each stage keeps a content-hash stamp and reruns only when its inputs change.
