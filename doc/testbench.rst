@@ -10,7 +10,12 @@ format is given in the Model chapter.
 
 A run is chosen with ``+test=NAME``. Sign-off builds the bench with Verilator
 (``--binary --timing``) and runs it once for each entry of ``bench.plusargs``
-in design.json, from the repository root. A run passes when its last line is
+in design.json, from the repository root. design.json holds at most twelve
+runs, so further runs of the same bench are entries of ``[[extra_bench]]`` in
+signoff/ofp.toml. Sign-off's bench check does not run them. The coverage and
+mutants checks do, and the mutants check requires every run to pass with no
+mutant in place, so a failing extra run fails that check. They do not count
+at a release. A run passes when its last line is
 ``BENCH PASS``. Every failed check prints one line that starts with
 ``BENCH FAIL`` and gives the time, the run and what differed.
 
@@ -38,42 +43,46 @@ driving exactly at the edge would shift every transfer by one cycle.
 Runs
 ----
 
-============================================  ==========================================================
-plusargs                                      checks
-============================================  ==========================================================
-``+test=workload``                            Case workload at the stated clock periods. Tables and
-                                              registers are loaded over AHB, every record is processed
-                                              back to back, and the throughput figure is printed.
-``+test=ahb +seed=1``                         IDLE and BUSY with ahb_hsel high, register fields and
-                                              unused bits, writes to read-only registers, every wrong
-                                              size, unmapped addresses, another slave's wait states,
-                                              a full table load and read-back, half-word writes,
-                                              refused writes and reads while enabled and during an
-                                              event (the result must still match), and NONSEQ reads
-                                              and writes during rst_core_n.
-``+test=records +seed=2``                     Samples without a start, a record cut by a start at
-                                              sample 300, samples after word 511, a start while a
-                                              complete record waits, and a record started while the
-                                              copy runs at the full sample rate. Counters are read
-                                              and cleared after each step.
-``+test=copystart +seed=3``                   A record completes with the sequencer idle, and the next
-``+test=copystart +seed=4 +period_ns=20``     start follows one sample later, so that it meets the start
-``+test=copystart +seed=5 +period_ns=14``     of the copy. Five probes at different clk_smp phases, and
-                                              three clock ratios (5.75, 3.6 and 2.5 clk_core cycles a
-                                              sample).
-``+test=backpressure +seed=6``                evt_ready held low for 25,000 cycles after the first
-                                              result, then toggled at random with bursts of 20 to 400
-                                              low cycles, while records keep arriving.
-``+test=resets +seed=7``                      Each reset alone in mid-traffic, and an access in the
-                                              first cycle after each reset ends.
-``+test=resetmin +seed=8``                    Every reset at its minimum length of 400 ns, alone and
-``+test=resetmin +seed=9 +period_ns=11.3``    together, from the start state and in mid-traffic, and
-                                              asserted in each cycle of an AHB register access and of
-                                              the last sample's crossing into clk_core.
-``+test=cases +seed=10``                      Cases pulse_pair (back to back), exponents (one record
-                                              at a time), fullscale and halves.
-``+test=window +seed=11``                     Cases window and window_empty, one record at a time.
-============================================  ==========================================================
+================================================  ==========================================================
+plusargs                                          checks
+================================================  ==========================================================
+``+test=workload``                                Case workload at the stated clock periods. Tables and
+                                                  registers are loaded over AHB, every record is processed
+                                                  back to back, and the throughput figure is printed.
+``+test=ahb +seed=1``                             IDLE and BUSY with ahb_hsel high, register fields and
+                                                  unused bits, writes to read-only registers, every wrong
+                                                  size, unmapped addresses, another slave's wait states,
+                                                  a full table load and read-back, half-word writes,
+                                                  refused writes and reads while enabled and during an
+                                                  event (the result must still match), and NONSEQ reads
+                                                  and writes during rst_core_n.
+``+test=records +seed=2``                         Samples without a start, a record cut by a start at
+                                                  sample 300, samples after word 511, a start while a
+                                                  complete record waits, and a record started while the
+                                                  copy runs at the full sample rate. Counters are read
+                                                  and cleared after each step.
+``+test=copystart +seed=3``                       A record completes with the sequencer idle, and the next
+``+test=copystart +seed=4 +period_ns=20``         start follows one sample later, so that it meets the start
+``+test=copystart +seed=5 +period_ns=14``         of the copy. Five probes at different clk_smp phases, and
+                                                  three clock ratios (5.75, 3.6 and 2.5 clk_core cycles a
+                                                  sample).
+``+test=backpressure +seed=6``                    evt_ready held low for 25,000 cycles after the first
+                                                  result, then toggled at random with bursts of 20 to 400
+                                                  low cycles, while records keep arriving.
+``+test=resets +seed=7``                          Each reset alone in mid-traffic, and an access in the
+                                                  first cycle after each reset ends.
+``+test=resetmin +seed=8``                        Every reset at its minimum length of 400 ns, alone and
+``+test=resetmin +seed=9 +period_ns=11.3``        together, from the start state and in mid-traffic, and
+                                                  asserted in each cycle of an AHB register access and of
+                                                  the last sample's crossing into clk_core.
+``+test=resetrandom +seed=12``                    hresetn alone, rst_smp_n alone, rst_core_n alone and all
+``+test=resetrandom +seed=13 +period_ns=11.3``    three together, each at its minimum length and at a
+                                                  random moment of traffic (extra_bench). See `Resets from
+                                                  a random state`_.
+``+test=cases +seed=10``                          Cases pulse_pair (back to back), exponents (one record
+                                                  at a time), fullscale and halves.
+``+test=window +seed=11``                         Cases window and window_empty, one record at a time.
+================================================  ==========================================================
 
 The copy start runs keep at least two clk_core cycles to a sample. At a
 higher sample rate the record written behind the copy takes the record buffer
@@ -148,6 +157,202 @@ The bench notes the clk_core cycle in which beat 0 of each result is taken.
 that is the cycles from the first to the last beat 0 divided by the number of
 results less one. Sign-off reads it as bench_event_cycles, and its limit is
 11,000 cycles.
+
+Resets from a random state
+--------------------------
+
+Run resetrandom loads case workload, enables processing and then applies four
+resets in turn: hresetn alone, rst_smp_n alone, rst_core_n alone and all three
+together. Before each, traffic runs as in the workload run: records back to
+back, register reads of random addresses with random gaps, and evt_ready low
+in about one cycle of four. The reset is asserted at a random time 2 to 102 us
+into the traffic, drawn from ``+seed``, so it meets the design in any stage of
+an event, of a record and of a register access. It is held for 400 ns and
+released 0.1 ns after the next rising edge of its own clock. Traffic stops at
+the assertion, except that after hresetn alone the record being sent is
+finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - reset
+     - what must follow
+   * - hresetn alone
+     - A CTRL write in the first hclk cycle after the release gets OKAY, SHIFTS and CTRL read back unchanged, and every record sent before the reset gives its result.
+   * - rst_smp_n alone
+     - A record with smp_start in the first clk_smp cycle after the release gives its result. TRUNC_COUNT is 1 when the reset cut a record and 0 otherwise. When the last sample was at most four clk_smp cycles old it may be 0 or 1, and the record's result is then expected or not.
+   * - rst_core_n alone, or all three together
+     - CTRL, STATUS, SHIFTS, EVENT_COUNT, DISCARD_COUNT and NOSTART_COUNT read 0 from the fourth hclk cycle after the release, and TRUNC_COUNT reads 0 (0 or 1 with all three). The tables of another case are loaded, and its record 0 gives result number 0.
+
+Each step ends with every result compared and the three sample link counters
+at 0. The run takes about 2.5 s. Sign-off's gatesim check repeats every run,
+resetmin's 400 ns power-up among them, from three random register states and
+from all ones on the synthesized and the final netlist. That check belongs to
+the full sign-off run and is not part of ``make test``.
+
+Reset and hand-off cases
+------------------------
+
+Each case below names its run and the bench message that fails when the
+design goes wrong. Runs are named as sign-off names them (``test=resets,seed=7``
+for ``+test=resets +seed=7``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - case
+     - run
+     - failing message
+   * - rst_core_n alone in mid-traffic
+     - resets (during an event, with an AHB read and write and the first samples of a record), resetrandom
+     - ``AHB read during rst_core_n got no ERROR``, ``after rst_core_n during an event, CTRL`` and the other cleared registers, ``evt_valid high while rst_core_n is asserted``, and the result compare of the next record
+   * - hresetn alone in mid-traffic
+     - resets (during a STATUS read while an event runs), resetrandom
+     - ``CTRL written in the first cycle after hresetn``, ``SHIFTS kept through hresetn``, ``during hresetn, hreadyout``
+   * - rst_smp_n alone in mid-traffic
+     - resets (at sample 300 while an event runs), resetrandom
+     - ``after rst_smp_n at sample 300, TRUNC_COUNT`` and the result compare of the next record
+   * - first AHB transfer after hresetn
+     - resets, resetrandom (a CTRL write in the first hclk cycle)
+     - ``AHB write at 0x0004 got ERROR, expected OKAY``, ``CTRL written in the first cycle after hresetn``
+   * - first sample after rst_smp_n
+     - resets, resetrandom (smp_start in the first clk_smp cycle)
+     - the result compare of that record, or ``1 result(s) missing``
+   * - first event read after rst_core_n
+     - resets (beat 1 waiting at the reset, evt_ready high from the first clk_core cycle), resetrandom
+     - ``beat 1 ... where beat 0 was due``, ``unexpected result``, and the number field of the first result after the reset
+   * - every reset at 400 ns together, from the start state
+     - resetmin (power-up), and scripts/reset_4state.sh from an unknown state
+     - ``first access after the power-up resets``, and ``RESET4 FAIL`` in the four-state run
+   * - every reset at 400 ns, alone and together, from a random state
+     - resetrandom (seeds 12 and 13), gatesim in the full sign-off run
+     - the register and counter messages of the table above, and the result compares
+   * - hresetn in each hclk cycle of a register read and write (bridge)
+     - resetmin (seeds 8 and 9)
+     - ``first access after hresetn in cycle N of a read``, ``SHIFTS ... neither old nor new``
+   * - rst_core_n in each hclk cycle of a register access (bridge)
+     - resetmin
+     - ``SHIFTS after rst_core_n in cycle N``, ``access after rst_core_n in cycle N``
+   * - rst_core_n in each of 8 clk_core cycles after a record's last sample (sample FIFO)
+     - resetmin
+     - ``STATUS after rst_core_n in cycle N of the last sample`` and the counters
+   * - rst_smp_n in each of 7 clk_core cycles after a record's last sample (sample FIFO)
+     - resetmin
+     - ``TRUNC_COUNT N after rst_smp_n in cycle N`` and the result compare
+   * - all three together in mid-traffic
+     - resetmin, resetrandom
+     - ``CTRL after all three resets`` and the other registers, and the result compare
+   * - sustained workload
+     - workload
+     - the result compare, the ``workload end`` counters, and sign-off's goals check on bench_event_cycles
+
+After rst_core_n the Interface chapter allows ERROR for three hclk cycles and
+the discarding of samples for three clk_smp cycles, so the first register
+access after it is made in the fourth hclk cycle and the first record starts
+in the fourth clk_smp cycle.
+
+The design has no event FIFO. The event stream is driven in clk_core by the
+output register and the skid stage of beat 1, so no reset crosses a clock
+there. Its cases are rst_core_n with beat 1 waiting (run resets) and
+rst_core_n at random moments, some of which fall in a result transfer (run
+resetrandom). The reset is not stepped through each cycle of the hand-off from
+the lag stage into the output register.
+
+The workload run streams the eight records of case workload and prints
+``FIGURE event_cycles``, which sign-off reads as bench_event_cycles and holds
+to at most 11,000 cycles in its goals check. The configuration has no
+``[power]`` section, so sign-off's power check takes its activity from the
+run named workload.
+
+Design review
+-------------
+
+The runs and checks below cover the rows of the design review table (Design
+review chapter). Rows without a bench run are covered by the checks named.
+
+=====  =============================================  ====================================================
+row    bench run                                      failing check
+=====  =============================================  ====================================================
+R1     every run, with the RTL assertion of the       the assertion in ofp_lane_array, which fails the
+       lane array; model tests                        run; model tests test_fullscale_square_wave and the
+                                                      others of the row
+R2     cases (pulse_pair back to back)                result compare of pulse_pair record 1;
+                                                      scripts/reset_4state.sh (``evt_data``)
+R3     resets, resetrandom                            ``CTRL written in the first cycle after hresetn``,
+                                                      the result compare of the record started in the
+                                                      first clk_smp cycle
+R4     records (start at sample 300), resets          ``record cut at sample 300 ... TRUNC_COUNT``,
+       (rst_smp_n at sample 300), resetrandom         ``after rst_smp_n at sample 300, TRUNC_COUNT``,
+                                                      ``twenty samples without a start, NOSTART_COUNT``
+R5     resetmin (seeds 8 and 9)                       the messages of the crossing rows above; sign-off's
+                                                      crossings check on the final netlist
+R6     ahb                                            ``IDLE with ahb_hsel high did not get a zero-wait
+                                                      OKAY``, ``AHB ... during rst_core_n got no ERROR``
+R7     none                                           scripts/check_floorplan.tcl in CI; sign-off's
+                                                      macros and grid checks
+R8     records (record started during the copy)       result compare of records 2 and 4; the FIFO
+                                                      high-water mark is not visible to the bench
+R9     workload                                       ``FIGURE event_cycles`` in sign-off's goals check;
+                                                      scripts/check_floorplan.tcl for utilization
+R10    none                                           scripts/check_floorplan.tcl in CI
+R11    every run, with the RTL assertions of          the assertions in ofp_fft_addr on the four channel
+       ofp_fft_addr                                   buffers, which fail the run; the other macros have
+                                                      no such assertion
+R12    none                                           model tests test_exact_template_match,
+                                                      test_chi2_0_without_overflow,
+                                                      test_chi2_0_worst_case_fits
+R13    none                                           scripts/sram_paths.tcl in ``make signoff``
+                                                      (a report) and sign-off's slack check
+R14    ahb                                            ``AHB write at ... got OKAY, expected ERROR``,
+                                                      ``SHIFTS after refused writes``, the table
+                                                      read-back and the result compare
+R15    copystart (seeds 3, 4 and 5)                   result compare of the waiting record and of the
+                                                      record written behind the copy
+R16    resetmin, resetrandom                          the crossing messages above and the result compare
+                                                      of the record after each reset
+R17    cases (exponents)                              result compare, ``EXPONENTS after case exponents``;
+                                                      model tests test_exponent_invariance and
+                                                      test_exponents_case_is_exact
+R18    resets, resetmin, resetrandom (another case    result compare of the first record after the reset
+       loaded after each core reset)
+R19    backpressure, resets                           ``evt_data changed ... while not taken``,
+                                                      ``beat 1 ... where beat 0 was due``
+R20    workload                                       goals check on bench_event_cycles
+=====  =============================================  ====================================================
+
+Checks seen to fail
+-------------------
+
+Run resetrandom was built once more, outside the repository, on a copy of the
+RTL in which rst_core_n leaves WHITEN_SHIFT (SHIFTS bits 5:0) unchanged. Seed
+12 then failed twice and passed on the unchanged RTL.
+
+=============================  =================================================================
+RTL                            run test=resetrandom,seed=12
+=============================  =================================================================
+as committed                   ``BENCH PASS``, 6 results checked, 2.4 s
+WHITEN_SHIFT not reset         ``SHIFTS after rst_core_n: read 0x000c gave 0x0000000c, expected
+                               0x00000000`` and the same after all three resets
+=============================  =================================================================
+
+Misses
+------
+
+The capture check of the scan bench (``make scan_capture``, Checks chapter)
+fails on the present RTL. With scan_mode at 1 and scan_en at 0 the record
+buffer and the four channel buffers are enabled in the capture cycle, because
+the SRAM wrappers take only scan_en as their test input. The Interface chapter
+(Modes) holds the SRAM enables off whenever scan_mode is 1.
+
+The following are not tested by the bench:
+
+- rst_core_n stepped through each cycle of a result's hand-off from the lag
+  stage into the output register,
+- all three resets together in each cycle of a crossing,
+- the resetrandom runs at a release of sign-off, which counts only the runs
+  of design.json.
 
 Outcomes left open
 ------------------
