@@ -186,7 +186,10 @@ finished.
      - CTRL, STATUS, SHIFTS, EVENT_COUNT, DISCARD_COUNT and NOSTART_COUNT read 0 from the fourth hclk cycle after the release, and TRUNC_COUNT reads 0 (0 or 1 with all three). The tables of another case are loaded, and its record 0 gives result number 0.
 
 Each step ends with every result compared and the three sample link counters
-at 0. The run takes about 2.5 s. Sign-off's gatesim check repeats every run,
+at 0. A run takes about 2.5 s alone. In ``make test`` on the bench of commit
+e29668f both runs passed in the coverage and mutants checks (lines 98.7%,
+branches 95.9%, 28 of 30 and 18 of 20 mutants caught, the same four
+survivors as before). Sign-off's gatesim check repeats every run,
 resetmin's 400 ns power-up among them, from three random register states and
 from all ones on the synthesized and the final netlist. That check belongs to
 the full sign-off run and is not part of ``make test``.
