@@ -166,6 +166,7 @@ signoff: gds check_power_feeds
 	signoff run signoff/ofp.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log; \
 	tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	scripts/scan_shift.sh $(BUILD)/final.odb || status=1; \
+	scripts/scan_shift.sh --capture $(BUILD)/final.odb || status=1; \
 	scripts/reset_4state.sh || status=1; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef REPORT=$(BUILD)/reports/clock_report.rpt \
