@@ -111,15 +111,17 @@ gds: eco
 
 # hand-off views
 HANDOFF := $(BUILD)/handoff
+SIGNOFF_DIR ?= $(BUILD)/signoff
 VIEWS := flow/ofp/views.tcl
 HANDOFF_CORNERS := slow fast typ
 HANDOFF_MODES := func shift
 HANDOFF_LIBERTY := $(HANDOFF_CORNERS:%=handoff_liberty_%)
 HANDOFF_SDC := $(HANDOFF_MODES:%=handoff_sdc_%)
 
-.PHONY: handoff handoff_gds handoff_lef handoff_spef handoff_netlist handoff_pins $(HANDOFF_LIBERTY) $(HANDOFF_SDC)
+.PHONY: handoff handoff_gds handoff_lef handoff_spef handoff_netlist handoff_pins handoff_grade $(HANDOFF_LIBERTY) \
+	$(HANDOFF_SDC) views analyses
 
-handoff: handoff_gds handoff_lef handoff_spef $(HANDOFF_LIBERTY) handoff_netlist $(HANDOFF_SDC) handoff_pins
+handoff: handoff_gds handoff_lef handoff_spef $(HANDOFF_LIBERTY) handoff_netlist $(HANDOFF_SDC) handoff_pins handoff_grade
 
 handoff_gds: gds
 	$(STAGE) handoff_gds -out $(HANDOFF)/ofp.gds -in $(BUILD)/final.gds $(VIEWS) $(FLOW_LIB) \
@@ -129,33 +131,51 @@ handoff_lef: eco
 	$(STAGE) handoff_lef -out $(HANDOFF)/ofp.lef -in $(BUILD)/final.odb $(VIEWS) $(FLOW_LIB) \
 		-- env HANDOFF_VIEW=lef $(OPENROAD) $(VIEWS)
 
+# one extraction, written once per corner with the corner's capacitance scale
 handoff_spef: eco
-	$(STAGE) handoff_spef -out $(HANDOFF)/ofp.spef -in $(BUILD)/final.odb $(VIEWS) $(FLOW_LIB) \
+	$(STAGE) handoff_spef -out $(HANDOFF_CORNERS:%=$(HANDOFF)/ofp_%.spef) -in $(BUILD)/final.odb $(VIEWS) $(FLOW_LIB) \
 		-- env HANDOFF_VIEW=spef $(OPENROAD) $(VIEWS)
 
 # one session per corner, since with several corners loaded the fast model gets the slow delays
+# The fast and typical models are checked against the slow one, so they follow it.
 $(HANDOFF_LIBERTY): handoff_liberty_%: handoff_spef
 	$(STAGE) handoff_liberty_$* -out $(HANDOFF)/ofp_$*.lib \
-		-in $(BUILD)/final.odb $(HANDOFF)/ofp.spef $(KIT) constraints flow/grade/grade.tcl $(VIEWS) $(FLOW_LIB) \
+		-in $(BUILD)/final.odb $(HANDOFF)/ofp_$*.spef $(KIT) constraints flow/grade/grade.tcl $(VIEWS) $(FLOW_LIB) \
 		-forbid $(UNMATCHED) -- env HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(OPENROAD) $(VIEWS)
 
 handoff_netlist: eco
 	$(STAGE) handoff_netlist -out $(HANDOFF)/ofp.v $(HANDOFF)/ofp_pg.v -in $(BUILD)/final.odb $(VIEWS) $(FLOW_LIB) \
 		-- env HANDOFF_VIEW=netlist $(OPENROAD) $(VIEWS)
 
-$(HANDOFF_SDC): handoff_sdc_%: eco
-	$(STAGE) handoff_sdc_$* -out $(HANDOFF)/ofp_$*.sdc $(HANDOFF)/sources/constraints/ofp_$*.sdc \
-		-in $(BUILD)/final.odb $(KIT) constraints flow/grade $(VIEWS) $(FLOW_LIB) \
+# each SDC is read back in a fresh session on the hand-off netlist
+$(HANDOFF_SDC): handoff_sdc_%: handoff_netlist
+	$(STAGE) handoff_sdc_$* -out $(HANDOFF)/ofp_$*.sdc \
+		-in $(BUILD)/final.odb $(HANDOFF)/ofp.v $(KIT) constraints flow/grade $(VIEWS) $(FLOW_LIB) \
 		-forbid $(UNMATCHED) -- env HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(OPENROAD) $(VIEWS)
 
 handoff_pins: eco
 	$(STAGE) handoff_pins -out $(HANDOFF)/ofp_pins.txt -in $(BUILD)/final.odb $(VIEWS) $(FLOW_LIB) \
 		-- env HANDOFF_VIEW=pins $(OPENROAD) $(VIEWS)
 
+handoff_grade:
+	$(STAGE) handoff_grade -out $(HANDOFF)/grade/README $(HANDOFF)/grade/grade.tcl $(HANDOFF)/grade/grade_kit.tcl \
+		-in flow/grade $(VIEWS) $(FLOW_LIB) -- env HANDOFF_VIEW=grade $(OPENROAD) $(VIEWS)
+
+handoff_liberty_fast handoff_liberty_typ: handoff_liberty_slow
+
+# committed copies of the abstract and the timing models, which sign-off compares with the build
+COMMITTED_VIEWS := ofp.lef $(HANDOFF_CORNERS:%=ofp_%.lib)
+views: handoff_lef $(HANDOFF_LIBERTY)
+	mkdir -p views
+	for view in $(COMMITTED_VIEWS); do cp $(HANDOFF)/$$view views/$$view || exit 1; done
+
+# excerpts of the final database's reports and of the sign-off run in SIGNOFF_DIR
+analyses:
+	SIGNOFF_DIR=$(SIGNOFF_DIR) scripts/analyses.sh $(BUILD)
+
 # a full rebuild to GDS and the hand-off views, then sign-off and the project's own checks
 # Every step runs even after a failure, and the target fails unless all pass and sign-off says PASS.
 # The floorplan and scan target check reads the placed database, before fill and the ECO.
-SIGNOFF_DIR := $(BUILD)/signoff
 signoff: gds check_power_feeds
 	@status=0; \
 	$(MAKE) handoff || status=1; \
