@@ -118,3 +118,11 @@ reason = "an AHB-Lite slave without bursts needs only htrans[1] to tell a transf
 what = "unread_input"
 names = ["scan_mode"]
 reason = "kept for the chip's test controller; the clock gates and SRAM wrappers take scan_en as their test enable"
+
+[[rebuilt]]
+committed = "views/ofp.lef"
+built = "build/ofp/handoff/ofp.lef"
+
+[[rebuilt]]
+committed = "views/ofp_*.lib"
+built = "build/ofp/handoff/ofp_*.lib"
