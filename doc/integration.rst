@@ -1,158 +1,327 @@
 Integration
 ===========
 
-The ofp block is delivered as a hard macro with an L-shaped outline. Its
-bounding box is about 1.4:1, and the chip's front-end deserializer and trigger
-block takes the northeast notch, 40% of the width by 40% of the height. At
-52% utilization the bounding box is about 2,350 um by 1,680 um and the notch
-about 940 um by 670 um (Specification, Outline). These figures are fixed at
-RTL freeze, and the hand-off LEF gives the final ones.
+The ofp block is delivered to the chip as a flat hard macro on IHP SG13G2,
+with ten SRAMs inside, an L-shaped outline and three asynchronous clocks. The
+northeast notch of its bounding box belongs to the chip's front-end
+deserializer and trigger block. The hand-off views are listed in the Hand-off
+views chapter, and the long-life grade applies to every timing figure.
 
-Nothing of ofp lies in the notch on any layer, and the block uses no
-TopMetal2. Signals route inside the block on Metal1 to Metal5. The chip may
-route TopMetal2 over the whole block, and it must not route on Metal5 or
-below inside the L.
+The figures in this chapter come from the final database of run
+2026-12-23-capscale (flow of commit 18ce855, RTL of the freeze commit
+ae96010), whose hand-off views were written again with the views script of
+this chapter's commit. They will be replaced by those of the release run.
+
+Outline
+-------
+
+Coordinates are in um, with the origin at the southwest corner of the die.
+The LEF abstract gives the same values.
+
+=====================  ======================================================
+item                   value
+=====================  ======================================================
+bounding box (SIZE)    2,534.40 by 1,806.84
+die polygon            (0, 0) (2534.40, 0) (2534.40, 1084.86) (1520.64, 1084.86)
+                       (1520.64, 1806.84) (0, 1806.84)
+notch                  x 1,520.64 to 2,534.40, y 1,084.86 to 1,806.84
+                       (1,013.76 by 721.98)
+inner corner           (1520.64, 1084.86)
+south arm              x 0 to 2,534.40, y 0 to 1,084.86
+west arm               x 0 to 1,520.64, y 1,084.86 to 1,806.84
+core margin            10.08 at the west and east, 11.34 at the south and north
+=====================  ======================================================
+
+Nothing of ofp lies in the notch on any layer. Signals route inside the
+block on Metal1 to Metal5 and its supply grid ends on TopMetal1. The block
+uses no TopMetal2, so the chip may route TopMetal2 over the whole L. The chip
+must not route on TopMetal1 or below inside the L.
+
+Abstract
+--------
+
+The LEF is a MACRO of CLASS BLOCK. Its SIZE is the bounding box, so a tool
+that reads only SIZE reserves the notch as well. The L is described by its
+obstructions.
+
+===========================  =============================================
+layer                        obstruction
+===========================  =============================================
+Metal1 to Metal5, TopMetal1  the south arm and the west arm
+TopMetal2                    none
+OVERLAP                      the south arm and the west arm
+===========================  =============================================
+
+To place the front-end block in the notch, the chip floorplan must take the
+macro's shape from the OVERLAP rectangles (or from the obstructions), not
+from SIZE, and must allow the two instances' bounding boxes to overlap. A
+placement blockage over the L alone, drawn by the chip's own script from the
+coordinates above, serves where the placer ignores OVERLAP. The notch carries
+no obstruction and no pin of ofp, so the chip router treats it as free.
+
+The supply pins lie under the TopMetal1 obstruction. Whether a chip router
+connects to pins that their own macro's obstruction covers depends on the
+router. This has not been tried with the block, and the TopVia2 landings on
+the pins may have to be drawn by the chip's power grid script.
 
 Pins
 ----
 
-Each interface sits on the side that faces its partner. The hand-off LEF
-gives every pin's layer and position. The order below runs along each edge in
-the direction stated, and a bus runs from bit 0 upward.
+Every signal pin is a rectangle of 0.72 by 0.2 um that touches the die edge.
+Pins on the west edge and on the notch's west edge are on Metal3, the others
+on Metal2. Positions are pin centres, from build/ofp/handoff/ofp_pins.txt,
+which lists every pin. Along each edge a bus runs from bit 0 upward, west to
+east or south to north.
 
-=================  ========================  ===================================================
-edge               direction                 pins, in order
-=================  ========================  ===================================================
-west               south to north            scan_mode, scan_en, scan_in[7:0], scan_out[7:0],
-                                             hresetn, hclk, ahb_hsel, ahb_htrans[1:0],
-                                             ahb_hwrite, ahb_hsize[2:0], ahb_hready,
-                                             ahb_haddr[15:0], ahb_hwdata[31:0],
-                                             ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
-south              west to east              clk_core, rst_core_n (between the second and
-                                             third channel buffers), then near the southeast
-                                             corner evt_ready, evt_valid, evt_data[63:0]
-notch, south edge  east from the inner       clk_smp, rst_smp_n, smp_valid, smp_start,
-                   corner                    smp_data[31:0]
-notch, west edge   north from the inner      smp_data[63:32]
-                   corner
-=================  ========================  ===================================================
+===========  =========================================  ========  ================================
+edge         pins, in order                             layer     position
+===========  =========================================  ========  ================================
+west         scan_mode, scan_en, scan_in[7:0],          Metal3    x 0, y 842.94 to 1,042.86
+             scan_out[7:0]
+west         hresetn, hclk, ahb_hsel, ahb_htrans[1:0],  Metal3    x 0, y 1,481.76 to 1,672.86
+             ahb_hwrite, ahb_hsize[2:0], ahb_hready,
+             ahb_haddr[15:0], ahb_hwdata[31:0],
+             ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
+south        clk_core, rst_core_n                       Metal2    y 0, x 939.36 and 948.96
+south        evt_ready, evt_valid, evt_data[63:0]       Metal2    y 0, x 1,935.36 to 2,496.96
+notch south  clk_smp, rst_smp_n, smp_valid, smp_start,  Metal2    y 1,084.86, x 1,541.28 to
+             smp_data[31:0]                                       1,574.88
+notch west   smp_data[63:32]                            Metal3    x 1,520.64, y 1,105.44 to
+                                                                  1,131.48
+===========  =========================================  ========  ================================
 
-The AHB pins lie in a stretch of the west edge that is kept free of macros.
-The sample link pins are grouped near the inner corner of the notch, close to
-the FIFO.
+The west groups sit at the mouths of the channels between the SRAMs of the
+west column, which are the only stretches of that edge open on Metal1 to
+Metal4. The sample link pins lie within 60 um of the notch's inner corner,
+next to the front-end block.
 
 Supply
 ------
 
-VDD and VSS are brought out as vertical TopMetal1 stripes, which are both the
-top of the block's grid and its supply pins. The chip connects to them from
-horizontal TopMetal2 straps with TopVia2 wherever a strap crosses a pin of its
-own net.
+VDD and VSS are vertical TopMetal1 stripes, 6 um wide, which are both the
+top of the block's grid and its supply pins. They run the full height of the
+L, from y 10.71 to the top of the arm that they cross. Short stripes of both
+nets stand in the gaps between the channel buffers (x 440 to 456, 912 to
+919 and 1,434 to 1,450, y 11 to 212).
 
-The block's IR drop is computed with feed points at these crossings, assuming
-a VDD and a VSS strap every 100 um. This pitch is coarser than the ORFS
-platform's default TopMetal2 pitch of 75.6 um, so a chip that uses the default
-grid or a finer one feeds the block at least as well as the sign-off figure
-assumes. It also leaves most of TopMetal2 to the chip, and still places a feed
-within 50 um of every point of every full-height TopMetal1 pin (the short
-stripes in the channels between the channel buffers have an end up to 65 um
-from a feed). The feed points assume each VDD and VSS pair centred at
-y = 50 + 100k um in the block's coordinates, VDD 2.5 um below the centre line
-and VSS 2.5 um above it (Power chapter). A chip grid coarser than 100 um over
-the block, or placed differently, needs the block's drop computed again.
+=====  ==================================  ======================
+net    stripe centres, x                   count, full height
+=====  ==================================  ======================
+VSS    50.08 + 150 k, k = 0 to 16          19 pin shapes in all
+VDD    125.08 + 150 k, k = 0 to 15         19 pin shapes in all
+=====  ==================================  ======================
 
-The static drop is shared between the levels, because their drops add.
+The chip feeds the block from horizontal TopMetal2 straps through TopVia2
+wherever a strap crosses a stripe of its own net. The block's IR drop was
+computed with a VDD and a VSS strap every 100 um, each pair centred at
+y = 50 + 100 k, VDD 2.5 um below the centre line and VSS 2.5 um above it.
+These are the feed points of signoff/ofp.power.toml (252 on VDD and 261 on
+VSS), written by scripts/feed_points.tcl from the grid. The chip's straps
+must cross the stripes at this pitch or a finer one. A coarser pitch, or
+straps that miss the short stripes, needs the block's drop computed again.
 
-=============================  =====================  ===============================
-level                          share of the supply    at 1.20 V
-=============================  =====================  ===============================
-ofp, feed points to cells      3%                     36 mV
-chip, pads to feed points      2%                     24 mV
-total                          5%                     60 mV
-=============================  =====================  ===============================
+The static drop is budgeted between the two levels, because their drops add
+on the way from the pads to the cells.
 
-The chip's total is taken as 5% of the supply per rail. The chip must hold
-its own grid to the remaining 2% at the feed points, at the block's workload
+=============================  ===================  ===============  ======================
+level                          share of 1.20 V      limit            measured
+=============================  ===================  ===============  ======================
+ofp, feed points to cells      3%                   36 mV            VDD 1.33 mV (0.111%),
+                                                                     VSS 0.81 mV (0.068%)
+chip, pads to feed points      2%                   24 mV            the chip's
+total per rail                 5%                   60 mV
+=============================  ===================  ===============  ======================
+
+The block's drop is sign-off's static IR check at the power of the workload,
+35.26 mW at typ_1p20V_25C (clock tree 15.55 mW, SRAMs 2.58 mW, leakage
+0.02 mW), from ``signoff run signoff/ofp.toml --only power,ir`` on this
+build. The chip must hold its own grid to 24 mV at the feed points at this
 power.
 
 Clocks
 ------
 
-========  ==========  ==================================================
-clock     frequency   boundary requirement
-========  ==========  ==================================================
-clk_core  115 MHz     asynchronous to the other two, south edge
-hclk      50 MHz      asynchronous to the other two, west edge
-clk_smp   20 MHz      asynchronous to the other two, notch edge
-========  ==========  ==================================================
+The three clocks are asynchronous to each other. Setup uncertainty inside
+the block is 3% of each period and covers the jitter of the chip's clocks at
+the pins. The transition at each clock pin must be at most 0.35 ns.
 
-The clock transition at each clock pin must be at most 0.35 ns. Setup
-uncertainty inside the block is 3% of each period and covers the jitter of
-the chip's clocks at the pins. Where the chip derives one of these clocks by
-division, the block's pin receives the divided clock itself, or a clock in
-phase with it.
+========  =========  ===============  ===========
+clock     func       shift            pin
+========  =========  ===============  ===========
+clk_core  115 MHz    25 MHz           south
+hclk      50 MHz     25 MHz           west
+clk_smp   20 MHz     25 MHz           notch south
+========  =========  ===============  ===========
 
-The port budgets count from the mean arrival of the clock at the block's
-registers, so the Liberty model includes the block's clock insertion delay
-(at most 3.0 ns for clk_core). The chip's clock tree must balance to that
-model. In shift mode the chip drives all three clocks at 25 MHz.
+The chip's clock tree must balance each clock to the block's insertion
+delay. The table gives the delay from the clock pin to the block's registers
+and SRAM clock pins, as the min_clock_tree_path and max_clock_tree_path arcs
+of each corner's Liberty model, with the corner's derates (early 0.95, late
+1.134 at slow and 1.05 elsewhere) and the corner's capacitance scale.
 
-=============  ==========================================  ========  ==========  ===========
-interface      ports                                       clock     input (ns)  output (ns)
-=============  ==========================================  ========  ==========  ===========
-sample link    smp_data[63:0], smp_valid, smp_start        clk_smp   22          none
-AHB-Lite       ahb_*                                       hclk      9           10
-event stream   evt_data[63:0], evt_valid                   clk_core  none        3.5
-event stream   evt_ready                                   clk_core  3.9         none
-=============  ==========================================  ========  ==========  ===========
+========  ===================  ===================  ===================
+clock     slow min / max (ns)  typ min / max (ns)   fast min / max (ns)
+========  ===================  ===================  ===================
+clk_core  1.331 / 2.183        0.879 / 1.333        0.608 / 0.951
+hclk      0.282 / 1.510        0.200 / 0.946        0.146 / 0.673
+clk_smp   0.288 / 1.273        0.195 / 0.769        0.139 / 0.528
+========  ===================  ===================  ===================
 
-Minimum input and output delays are 0 ns. The block is timed with every input
-driven by an sg13g2_buf_4 and every output loaded with 10 fF.
+scripts/clock_report.tcl gives the same tree at the slow corner from the port
+net onward: clk_core reaches its 5,157 registers between 1.715 and 2.222 ns
+and its ten SRAM clock pins between 1.665 and 1.825 ns, a skew of 0.557 ns.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that the block leaves to the
+chip, counted from the mean arrival of the port's clock at the block's
+registers, so the chip's own delay runs from its launching or capturing
+register to the pin. Minimum input and output delays are 0 ns. The block is
+timed with every input driven by an sg13g2_buf_4 and every output loaded
+with 10 fF.
+
+=============  ==========================================  ========  ==========  ===========  =========
+interface      ports                                       clock     input (ns)  output (ns)  modes
+=============  ==========================================  ========  ==========  ===========  =========
+sample link    smp_data[63:0], smp_valid, smp_start        clk_smp   22.0                     both
+AHB-Lite       ahb_hsel, ahb_haddr, ahb_htrans,            hclk      9.0                      both
+               ahb_hwrite, ahb_hsize, ahb_hwdata,
+               ahb_hready
+AHB-Lite       ahb_hrdata, ahb_hreadyout, ahb_hresp        hclk                   10.0         both
+event stream   evt_ready                                   clk_core  3.9                      both
+event stream   evt_data[63:0], evt_valid                   clk_core               3.5          both
+resets         rst_core_n                                  clk_core  3.9                      func
+resets         hresetn                                     hclk      9.0                      func
+resets         rst_smp_n                                   clk_smp   22.0                     func
+scan           scan_in[n], scan_out[n]                     chain's   40% of the   40% of the   both
+                                                           clock     period       period
+=============  ==========================================  ========  ==========  ===========  =========
+
+The budgets are set in constraints/ofp_interfaces.tcl and held by sign-off
+to the limits of signoff/ofp.toml.
 
 Resets
 ------
 
 Each of the three resets is active low, asserted asynchronously and released
 synchronously to its own clock by the chip's reset controller. Its release
-must meet the input budget of that clock's interface (22 ns for rst_smp_n,
-9 ns for hresetn and 3.9 ns for rst_core_n), because the block uses every
-reset directly in its own domain with recovery and removal timed.
+must meet the input budget above, because the block uses every reset
+directly in its own domain, with recovery and removal timed. Every reset must
+be held low for at least 400 ns (eight clk_smp cycles). This is twice the
+longest need derived in the specification, section Reset length. The resets
+can be asserted alone or together and in any order.
 
-Every reset must be held low for at least 400 ns. The resets can be asserted
-alone or together, in any order. The effect of each one is given in the
-Interface chapter, Resets. Two effects concern the chip's software and the
-event receiver.
+==========  ===================================================================
+reset       effect when asserted alone
+==========  ===================================================================
+rst_core_n  The sequencer stops, CTRL.ENABLE is 0, registers and counters are
+            cleared and the result number restarts at 0. evt_valid falls at
+            once and a result being sent is lost, so the receiver realigns on
+            bit 63 of the next beat. The record being filled is dropped. The
+            tables become undefined and must be reloaded before ENABLE is set.
+            AHB transfers get ERROR, and samples are discarded, until three
+            cycles of their clock after the release.
+hresetn     The AHB front end goes idle and abandons a transfer in progress. A
+            request already passed to clk_core completes there, and its
+            response is dropped.
+rst_smp_n   The FIFO's write side is cleared. A partial record is dropped and
+            TRUNC_COUNT is incremented. A complete record and an event in
+            progress are kept.
+==========  ===================================================================
 
-- After rst_core_n the tables are undefined and CTRL.ENABLE is 0. Software
-  must reload every table before it sets ENABLE.
-- rst_core_n drops evt_valid at once, and a result being sent is lost. The
-  receiver realigns on bit 63 of the next beat, which is 0 on the first beat
-  of a result.
+During scan shift the resets are held high at the pins.
 
-During scan shift the resets are held inactive at the pins.
+Scan
+----
 
-Hand-off
---------
+The block has eight scan chains of multiplexed scan flops. A chain stays in
+one clock domain, so no lockup latch is needed. In shift, scan_en and
+scan_mode are 1 and all three clocks run at 25 MHz. In func both are 0.
+scan_en selects the scan input of every flop and opens every clock gate
+through its test enable. scan_mode is not read by the RTL, and it is kept for
+the chip's test controller.
 
-``make handoff`` builds the hand-off views from the routed database into
-build/ofp/handoff/. The grade-change scripts are part of the hand-off, so the
-chip is timed with the same long-life values.
+=======  ========  ==============================  ===================
+chain    clock     ports                           flops
+=======  ========  ==============================  ===================
+0 to 5   clk_core  scan_in[0..5], scan_out[0..5]   859 or 860 each
+6        hclk      scan_in[6], scan_out[6]         89
+7        clk_smp   scan_in[7], scan_out[7]         542
+=======  ========  ==============================  ===================
 
-============================  ====================================================
-view                          contents
-============================  ====================================================
-ofp.gds                       routed layout
-ofp.lef                       abstract with pins, the L outline and obstructions
-ofp_slow.lib, ofp_typ.lib,    timing model at slow_1p08V_125C, typ_1p20V_25C
-ofp_fast.lib                  and fast_1p32V_m40C
-ofp.v                         final netlist
-ofp.spef                      extracted parasitics
-ofp_func.sdc, ofp_shift.sdc   constraints of each mode
-ofp_pins.txt                  pin order by edge, as in the table above
-flow/grade/grade.tcl,         grade-change values and the script that applies
-flow/grade/grade_kit.tcl      them to a copy of the kit
-============================  ====================================================
+The chains hold all 5,788 scan flops. They are stitched after placement by
+location, and the clk_core flops are dealt in equal stretches to chains 0 to
+5. A chain never ends on a synchronizer's first stage. scripts/scan_shift.sh
+traces every chain of the final netlist and shifts a pattern through it in
+simulation, and on this build each pattern arrived at scan_out after exactly
+the chain's length. At 25 MHz the longest chain shifts in 34.4 us.
 
-The abstract's size is the bounding box, and its obstructions cover only the
-L. A chip flow must read the obstructions, not the size alone, to place the
-front-end block in the notch.
+Long-life grade
+---------------
+
+The block is qualified for 15 years of unattended operation, and its timing
+is signed off with the grade of flow/grade/grade.tcl.
+
+===========================  =========================================
+value                        grade
+===========================  =========================================
+late derate, slow corner     1.134 (5% OCV with 8% aging)
+late derate, other corners   1.05
+early derate                 0.95
+data transition limit        0.6 ns
+clock transition limit       0.35 ns
+===========================  =========================================
+
+The Liberty models carry the grade. write_timing_model ignores derates, so
+flow/ofp/views.tcl puts them into the arcs. Clock tree paths and output delays
+are scaled by the late or early derate. The setup and hold constraints of
+each input are shifted by the change that the derates make to the worst
+slack of the paths from that input, with the rise and fall constraints
+shifted alike. Every pin carries max_transition of 0.35 ns (clock pins) or
+0.6 ns. The chip's STA must not derate the ofp instance again, so it sets a
+derate of 1.0 on that instance when it applies its own derates. The models
+are for the func mode, and the output arcs give late delays, which the chip's
+hold analysis then reads as well.
+
+The grade scripts go with the views (build/ofp/handoff/grade/). grade_kit.tcl
+reads the installed kit under PDK_ROOT, never changes it, and writes graded
+copies of the standard-cell and SRAM Liberty files into a folder of their
+own:
+
+::
+
+   PDK_ROOT=/path/to/pdk tclsh grade_kit.tcl graded_kit
+
+It refuses to write anything if grade.tcl would loosen a kit limit or fall
+below the grade's floor. A flat chip analysis reads these copies in place of
+the kit's Liberty and sets the derates of grade.tcl.
+
+Sign-off status
+---------------
+
+The block is not signed off. The full sign-off of run 2026-12-23-capscale
+(``signoff run signoff/ofp.toml --record``, runs/2026-12-23-capscale.rst)
+ended SIGNOFF OPEN, with 26 checks passed and three open. On this build,
+``signoff run --only power,ir`` and ``signoff run --only rebuilt`` were run
+again. Everything else was not.
+
+================================  ======================================================
+item                              result
+================================  ======================================================
+routing, LVS, DRC, antennas,      passed (run 2026-12-23-capscale)
+parasitics
+power, ir                         passed, 35.26 mW and 0.111% (this build)
+rebuilt                           passed, committed LEF and Liberty equal the build
+setup, func, slow                 open, -0.289 ns on 2 endpoints (u_fft_addr.cycle to
+                                  u_bfp.inv_pending)
+hold, every mode and corner       passed, +0.066 ns
+transition                        open, 68 pins over at slow, 7 at typical, 9 at fast
+hclk port skew                    open, 0.620 ns against 0.6 ns on one register
+clock pin slew at typical         open, 155.7 ps against 150 ps on 4 pins
+clock routing rule                985 exception shapes (scripts/clock_route_report.tcl)
+DRC of density                    not checked, the block has no density fill
+================================  ======================================================
+
+The GDS contains no metal or active density fill, which the chip must add
+before its own DRC.

@@ -82,6 +82,13 @@ Closed:
   corner as sign-off does (doc/routing.rst).
 - `make signoff` from a clean checkout of the flow as committed, with the
   hand-off views and scan shift on the final netlist.
+- Hand-off views written again on the final database of run
+  2026-12-23-capscale and checked: a SPEF per corner with sign-off's
+  capacitance unit, Liberty models with the grade's derates and transition
+  limits in their arcs (write_timing_model ignores derates, so the earlier
+  slow model carried none), flat SDC read in a fresh OpenSTA session, and the
+  grade scripts. The LEF and the Liberty models are committed under views/
+  (`make views`) and pass sign-off's rebuilt check.
 - Feed points of the chip's TopMetal2 straps for the IR check
   (signoff/ofp.power.toml from scripts/feed_points.tcl).
 
@@ -141,6 +148,8 @@ database and the scan shift through every chain.
 | `make floorplan scan pdn place` | build/ofp/2_1_floorplan.odb to 3_place.odb |
 | `make cts grt route finish eco gds` | clock tree to build/ofp/final.odb and final.gds |
 | `make handoff` | hand-off views in build/ofp/handoff (doc/handoff.rst) |
+| `make views` | copies the LEF abstract and the three Liberty models to views/, which sign-off's rebuilt compares with the build |
+| `make analyses` | excerpts of the clock, SRAM, lag loop, butterfly and scan reports of final.odb and of the power and IR of the sign-off run in SIGNOFF_DIR (default build/ofp/signoff), in build/ofp/analyses |
 | `make check` | scripts/check_floorplan.tcl on the placed database |
 | `make early` | `signoff run signoff/ofp.toml --early build/ofp/3_place.odb` |
 | `make test` | model tests, reset simulation, bench, coverage and mutants |
