@@ -269,3 +269,40 @@ of four kinds with its slack and its two ends: read_setup and read_hold from
 the clock pin A_CLK through A_DOUT to the read registers, and input_setup and
 input_hold into every other input pin. ``make signoff`` writes it for the slow
 and the fast corner to build/ofp/reports/sram_paths_CORNER.rpt.
+
+Analyses of the final database
+------------------------------
+
+``make analyses`` runs scripts/analyses.sh, which writes short excerpts of
+the reports above and of two more into build/ofp/analyses/, with the full
+reports and logs under logs/ there. Power and IR drop are not computed again.
+They are read from report.json of a sign-off run (SIGNOFF_DIR, by default
+build/ofp/signoff of ``make signoff``), which must hold the power and ir
+checks and must have read the same final.odb. Otherwise the script stops at
+once with exit status 1.
+
+==================  =========================================================
+file                contents
+==================  =========================================================
+power_ir.txt        power and ir items, notes and figures of the sign-off run
+clock_route.txt     summary and the first exception shapes of
+                    scripts/clock_route_report.tcl
+clock.txt           insertion and skew of scripts/clock_report.tcl
+sram_paths_*.txt    scripts/sram_paths.tcl at the slow and the fast corner
+named_paths.txt     worst setup path of the best-lag loop and of each butterfly
+                    stage, and the full lag loop path
+scan_shift.txt      chain lengths and result of scripts/scan_shift.sh
+==================  =========================================================
+
+scripts/named_paths.tcl times final.odb at slow_1p08V_125C in func, with the
+1.134 late derate and the slow SPEF of the hand-off (``*C_UNIT 1.12 PF``),
+which it refuses at any other unit. The lag loop runs from u_lag.best_chi2 to
+u_lag.best_chi2, best_lag and best_empty. The butterfly of lane 0 is followed
+stage by stage, from the channel buffers' read registers (u_chan_buf[c].rdata)
+to the operand registers (mul_x, mul_y, a_hold), to the first multiply stage
+(m1, part), to the product and sum registers (p, sum), to the results (top,
+bot) and to the A_DIN pins of the channel buffers. A stage without a path
+fails.
+
+The script stopped with ``no usable power and ir checks`` when SIGNOFF_DIR
+named a run of ``signoff run --only rebuilt``.

@@ -300,5 +300,11 @@ moved pin in views/ofp.lef:
            fail views/ofp.lef: differs from build/ofp/handoff/ofp.lef
            fail views/ofp_slow.lib: 1 entries differ from build/ofp/handoff/ofp_slow.lib: ofp/clk_core/timing/cell_rise/values (2.29233 against 2.18317)
 
+The new checks were each seen to fail with HANDOFF_CHECK_ONLY=1 on a spoiled
+copy of a view. A ``source /opt/signoff/sdc.tcl`` line appended to
+ofp_func.sdc gave ``sources other files`` and ``names the path /opt/``, and
+ahb_haddr[0] moved to Metal2 in ofp.lef gave ``PIN ahb_haddr[0] on the west
+edge is on Metal2``.
+
 The models were not compared with a flat timing run of the netlist at chip
 level, and no chip tool has read the abstract.

@@ -23,32 +23,9 @@ done
 rm -rf "$out"
 mkdir -p "$logs"
 
-# clock routing
-# The report exits 1 while it counts exceptions, so only a missing table counts as a failure here.
-DATABASE=$database REPORT=$logs/clock_route.rpt $openroad scripts/clock_route_report.tcl > "$logs/clock_route.log" 2>&1
-if [ -s "$logs/clock_route.rpt" ]; then
-    {
-        grep -E '^[0-9]+ clock nets above|^FIGURE|^clock_route_report:' "$logs/clock_route.log"
-        echo
-        awk 'NR <= 2' "$logs/clock_route.rpt"
-        grep 'exception' "$logs/clock_route.rpt" | head -n 20
-    } > "$out/clock_route.txt"
-else
-    fail "clock routing report not written, see $logs/clock_route.log"
-fi
-
-# skew and insertion
-DATABASE=$database SPEF=$build/final.spef REPORT=$logs/clock.rpt $openroad scripts/clock_report.tcl > "$logs/clock.log" 2>&1
-status=$?
-if [ -s "$logs/clock.rpt" ]; then
-    grep -vE '^\[INFO|^OpenROAD|^Features|^This program|^Components' "$logs/clock.log" | grep -vE '^\s*$' | tail -n 20 > "$out/clock.txt"
-    [ $status -eq 0 ] || echo "clock_report exited $status" >> "$out/clock.txt"
-else
-    fail "clock report not written, see $logs/clock.log"
-fi
-
 # power and IR drop of the sign-off run, as sign-off reported them
-python3 - "$signoff_dir/report.json" "$database" > "$out/power_ir.txt" <<'EOF' || fail "no power or ir check in $signoff_dir/report.json"
+# A run without both checks, or of another database, cannot serve, so nothing else is run.
+python3 - "$signoff_dir/report.json" "$database" > "$out/power_ir.txt" <<'EOF' || { echo "analyses: FAIL: no usable power and ir checks in $signoff_dir/report.json"; cat "$out/power_ir.txt"; exit 1; }
 import hashlib, json, sys
 report_path, database = sys.argv[1], sys.argv[2]
 report = json.load(open(report_path))
@@ -73,6 +50,30 @@ for figure, value in report["figures"].items():
 if recorded != digest:
     sys.exit("the sign-off run is of another final.odb")
 EOF
+
+# clock routing
+# The report exits 1 while it counts exceptions, so only a missing table counts as a failure here.
+DATABASE=$database REPORT=$logs/clock_route.rpt $openroad scripts/clock_route_report.tcl > "$logs/clock_route.log" 2>&1
+if [ -s "$logs/clock_route.rpt" ]; then
+    {
+        grep -E '^[0-9]+ clock nets above|^FIGURE|^clock_route_report:' "$logs/clock_route.log"
+        echo
+        awk 'NR <= 2' "$logs/clock_route.rpt"
+        grep 'exception' "$logs/clock_route.rpt" | head -n 20
+    } > "$out/clock_route.txt"
+else
+    fail "clock routing report not written, see $logs/clock_route.log"
+fi
+
+# skew and insertion
+DATABASE=$database SPEF=$build/final.spef REPORT=$logs/clock.rpt $openroad scripts/clock_report.tcl > "$logs/clock.log" 2>&1
+status=$?
+if [ -s "$logs/clock.rpt" ]; then
+    grep -vE '^\[INFO|^OpenROAD|^Features|^This program|^Components' "$logs/clock.log" | grep -vE '^\s*$' | tail -n 20 > "$out/clock.txt"
+    [ $status -eq 0 ] || echo "clock_report exited $status" >> "$out/clock.txt"
+else
+    fail "clock report not written, see $logs/clock.log"
+fi
 
 # SRAM read paths and input timing
 for corner in slow fast; do
