@@ -121,6 +121,10 @@ Open:
   and two control terms of the lag and address units. Each changes no output
   for any legal input; doc/testbench.rst gives the argument, which is written
   out by hand and not proved by a tool.
+- The Liberty models' input constraints are shifted by each input's worst
+  slack change under the derates, rise and fall alike, and their output arcs
+  give late delays only. No model has been compared with a flat chip-level
+  run, and no chip tool has read the LEF abstract.
 - scan_mode is not read by the RTL; clock gates and SRAM wrappers use scan_en
   as the test enable. It is listed as an unread input for sign-off.
 - scripts/check_floorplan.tcl is meant for the placed database. On the final
