@@ -125,3 +125,11 @@ top = "ofp_tb"
 files = ["tb/ofp_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=resetrandom +seed=12", "+test=resetrandom +seed=13 +period_ns=11.3"]
+
+[[rebuilt]]
+committed = "views/ofp.lef"
+built = "build/ofp/handoff/ofp.lef"
+
+[[rebuilt]]
+committed = "views/ofp_*.lib"
+built = "build/ofp/handoff/ofp_*.lib"

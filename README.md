@@ -82,6 +82,13 @@ Closed:
   corner as sign-off does (doc/routing.rst).
 - `make signoff` from a clean checkout of the flow as committed, with the
   hand-off views and scan shift on the final netlist.
+- Hand-off views written again on the final database of run
+  2026-12-23-capscale and checked: a SPEF per corner with sign-off's
+  capacitance unit, Liberty models with the grade's derates and transition
+  limits in their arcs (write_timing_model ignores derates, so the earlier
+  slow model carried none), flat SDC read in a fresh OpenSTA session, and the
+  grade scripts. The LEF and the Liberty models are committed under views/
+  (`make views`) and pass sign-off's rebuilt check.
 - Feed points of the chip's TopMetal2 straps for the IR check
   (signoff/ofp.power.toml from scripts/feed_points.tcl).
 
@@ -114,6 +121,10 @@ Open:
   and two control terms of the lag and address units. Each changes no output
   for any legal input; doc/testbench.rst gives the argument, which is written
   out by hand and not proved by a tool.
+- The Liberty models' input constraints are shifted by each input's worst
+  slack change under the derates, rise and fall alike, and their output arcs
+  give late delays only. No model has been compared with a flat chip-level
+  run, and no chip tool has read the LEF abstract.
 - scan_mode is not read by the RTL; clock gates and SRAM wrappers use scan_en
   as the test enable. It is listed as an unread input for sign-off. `make
   scan_capture` therefore fails: in a capture cycle with scan_mode at 1 the
@@ -143,6 +154,8 @@ database and the scan shift through every chain.
 | `make floorplan scan pdn place` | build/ofp/2_1_floorplan.odb to 3_place.odb |
 | `make cts grt route finish eco gds` | clock tree to build/ofp/final.odb and final.gds |
 | `make handoff` | hand-off views in build/ofp/handoff (doc/handoff.rst) |
+| `make views` | copies the LEF abstract and the three Liberty models to views/, which sign-off's rebuilt compares with the build |
+| `make analyses` | excerpts of the clock, SRAM, lag loop, butterfly and scan reports of final.odb and of the power and IR of the sign-off run in SIGNOFF_DIR (default build/ofp/signoff), in build/ofp/analyses |
 | `make check` | scripts/check_floorplan.tcl on the placed database |
 | `make early` | `signoff run signoff/ofp.toml --early build/ofp/3_place.odb` |
 | `make test` | model tests, reset simulation, bench, coverage and mutants |
