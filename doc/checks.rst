@@ -108,7 +108,7 @@ models are used instead of the kit's Verilog models, because the kit's flops
 are UDPs that update in the active region, so in zero-delay simulation a flop
 behind a clock gate or buffer takes the new value of its neighbour and a bit
 is lost. The SRAMs use the kit's functional models, and their enables are held
-off by scan_en.
+off by scan_mode.
 
 The testbench tests/scan/ofp_scan_tb.sv holds scan_en, scan_mode and the three
 resets at 1 and drives all three clocks from one 40 ns clock. Data inputs are

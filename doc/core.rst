@@ -277,6 +277,15 @@ so the shift is taken from the peak together with the results still pending
 from the previous cycle. A write in the cycle that takes the shift or clears
 the peak is not collected.
 
+ofp_fft_addr compares every register that can be written to a channel buffer
+(the copy words, the lane results, the split words and the Z word) in every
+cycle and registers the results, together with the source chosen for each
+channel buffer write. ofp_bfp receives the results of the previous cycle's
+writes on chan_write_flags and registers the collect condition of the write
+cycle beside them. The write multiplexer therefore lies on no path into
+ofp_bfp, and the exponents and shifts are the same as with a comparator on
+the written word.
+
 Assertions
 ----------
 

@@ -207,3 +207,14 @@ Modes
 In func, scan_en and scan_mode are 0. In shift, both are 1, all three
 clocks run at 25 MHz, the resets are held high, clock gates are open through
 their test input and SRAM enables are held off.
+
+==========  =====================================================================
+input       effect when 1
+==========  =====================================================================
+scan_en     opens every clock gate through its test input and selects the scan
+            input of every flop
+scan_mode   holds the enable of every SRAM macro off, so that neither a shift
+            nor a capture cycle with scan_en at 0 reads or writes a macro
+==========  =====================================================================
+
+A tester keeps scan_mode at 1 for the whole test, including capture cycles.

@@ -55,7 +55,7 @@ ofp_sync, ofp_reset_sync                            any                synchroni
 ==================================================  =================  ================================================
 
 The macro wrappers tie the BIST inputs off and A_DLY to 1, and hold the macro
-enable off while scan_en is 1.
+enable off while scan_mode is 1.
 
 Event schedule
 --------------
@@ -471,6 +471,68 @@ scan-ready netlist at the chosen LANES.
 RTL freeze is declared on the RTL of commit ae96010 (LANES = 3), and the
 outline in flow/ofp/outline_frozen.tcl comes from its netlist. After freeze,
 an RTL change needs a reason from a report, a review or a failing test.
+
+RTL change after freeze
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off report of run 2026-12-23-capscale is the reason for one RTL
+change after freeze. Its setup report at the slow corner (func, 1.134 late
+derate, extracted wires) reads::
+
+    Startpoint: u_fft_addr.cycle[1]$_DFFE_PN0P_
+    Endpoint: u_bfp.inv_pending[1]$_DFF_PN0_
+                                       10.2836   data arrival time
+                                        9.9944   data required time
+                                       -0.2891   slack (VIOLATED)
+
+Two endpoints miss (u_bfp.inv_pending[1] and [0]) at the 8.70 ns period.
+The path runs for about 30 logic levels from the cycle counter of
+ofp_fft_addr through the channel buffer write multiplexer, the peak
+comparators, the OR over the channels and the collect gate.
+
+=======================  ===================================================
+module                   change
+=======================  ===================================================
+ofp_fft_addr             compares every source register of the channel
+                         buffer writes instead of the write data, registers
+                         the flags with the source of each write and
+                         selects them on chan_write_flags
+ofp_bfp                  takes chan_write_flags and registers the collect
+                         condition of the write cycle beside them
+ofp_sram_512x64,         hold the macro enable off while scan_mode is 1,
+ofp_sram_512x32,         which makes scan_mode the test mode input that the
+ofp_sram_64x64           Interface chapter (Modes) and ofp_shift.sdc give
+=======================  ===================================================
+
+The flags of a write join the peak in the same cycle as before, so every
+exponent, shift and result is unchanged and the last writes before a latch
+or clear land in the same block. The lane carry tree is not changed. A
+version that summed the lanes' carry-save rows a cycle ahead of the P
+registers was bit-exact in all bench runs, but its path from the first
+multiply stage into the tree placed at -0.524 ns against -0.321 ns for the
+existing tree, and it added about 10,500 um2 of cells.
+
+The figures below come from ``make test`` and ``make place check`` on the
+changed RTL, against the same targets on the freeze commit. The worst
+placed path after the change runs from u_fft_addr.cycle[0] to the inputs of
+u_chan_buf[0]. The path into ofp_bfp keeps about three quarters of its cells
+(the source decode, the flag select, the OR over the channels and the
+exponent add) but no longer the write multiplexer or the comparators.
+
+=========================================  ===============  ===============
+figure                                     before           after
+=========================================  ===============  ===============
+bench_event_cycles (workload run)          10,767           10,767
+last butterfly write after first read      7 / 7 cycles     7 / 7 cycles
+placed setup WNS, func, slow corner        -0.80 ns         -0.40 ns
+worst path from u_fft_addr to u_bfp        -0.804 ns,       +2.257 ns,
+                                           33 cells         25 cells
+starting utilization                       51.99%           52.09%
+=========================================  ===============  ===============
+
+The butterfly cycles are those of the schedule (forward / inverse), which
+the change does not touch, and the butterfly check of ofp_fft_addr (at most
+8 cycles) held in all twelve bench runs.
 
 Routing channels
 ~~~~~~~~~~~~~~~~

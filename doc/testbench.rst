@@ -198,6 +198,20 @@ ofp_fft_addr.sv:181, mode == MODE_INV stuck at 1  Rank 8 is reached only in the 
 in inv_done
 ================================================  ==============================================
 
+Two further mutants survive the draw of the RTL change after freeze, and no
+argument is given for them. Both point at inputs that the testbench does not
+reach.
+
+================================================  ==============================================
+mutant                                            missing stimulus
+================================================  ==============================================
+ofp_fft_addr.sv:545, 8192 read as 8704 in the     no copied sample half lies between 8192 and
+flag of the copy words                            8703 while deciding the first forward shift
+ofp_sram_512x64.sv:23, !write stuck at 1 in       a record buffer read that would show a
+read_access of u_rec_buf                          read during a write (set aside before the
+                                                  change)
+================================================  ==============================================
+
 Split negation
 ~~~~~~~~~~~~~~
 

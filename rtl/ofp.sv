@@ -28,8 +28,8 @@ module ofp #(
   input  logic        evt_ready,
 
   input  logic        scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
@@ -112,14 +112,15 @@ module ofp #(
   );
 
   ofp_sram_512x64 u_rec_buf (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .enable  (rec_buf_enable),
-    .write   (rec_buf_write),
-    .addr    (rec_buf_addr),
-    .wdata   (rec_buf_wdata),
-    .wmask   (rec_buf_wmask),
-    .rdata   (rec_buf_rdata)
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .enable    (rec_buf_enable),
+    .write     (rec_buf_write),
+    .addr      (rec_buf_addr),
+    .wdata     (rec_buf_wdata),
+    .wmask     (rec_buf_wmask),
+    .rdata     (rec_buf_rdata)
   );
 
   // AHB front end and registers
@@ -259,36 +260,39 @@ module ofp #(
 
   // table memories
   ofp_sram_512x64 u_cov_buf [1:0] (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .enable  (cov_buf_enable),
-    .write   (cov_buf_write),
-    .addr    (cov_buf_addr),
-    .wdata   (table_wdata),
-    .wmask   (table_wmask),
-    .rdata   ({cov_rdata1, cov_rdata0})
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .enable    (cov_buf_enable),
+    .write     (cov_buf_write),
+    .addr      (cov_buf_addr),
+    .wdata     (table_wdata),
+    .wmask     (table_wmask),
+    .rdata     ({cov_rdata1, cov_rdata0})
   );
 
   ofp_sram_512x64 u_tpl_buf [1:0] (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .enable  (tpl_buf_enable),
-    .write   (tpl_buf_write),
-    .addr    (tpl_buf_addr),
-    .wdata   (table_wdata),
-    .wmask   (table_wmask),
-    .rdata   ({tpl_rdata1, tpl_rdata0})
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .enable    (tpl_buf_enable),
+    .write     (tpl_buf_write),
+    .addr      (tpl_buf_addr),
+    .wdata     (table_wdata),
+    .wmask     (table_wmask),
+    .rdata     ({tpl_rdata1, tpl_rdata0})
   );
 
   ofp_sram_64x64 u_twd_buf (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .enable  (twd_buf_enable),
-    .write   (twd_buf_write),
-    .addr    (twd_buf_addr),
-    .wdata   (table_wdata),
-    .wmask   (table_wmask),
-    .rdata   (twd_rdata)
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .enable    (twd_buf_enable),
+    .write     (twd_buf_write),
+    .addr      (twd_buf_addr),
+    .wdata     (table_wdata),
+    .wmask     (table_wmask),
+    .rdata     (twd_rdata)
   );
 
   // sequencer
@@ -370,6 +374,7 @@ module ofp #(
   logic [127:0] chan_wdata;
   logic [127:0] chan_wmask;
   logic [127:0] chan_rdata;
+  logic [7:0]   chan_write_flags;
 
   ofp_fft_addr u_fft_addr (
     .clk               (clk_core),
@@ -420,37 +425,38 @@ module ofp #(
     .chan_write        (chan_write),
     .chan_addr         (chan_addr),
     .chan_wdata        (chan_wdata),
-    .chan_wmask        (chan_wmask)
+    .chan_wmask        (chan_wmask),
+    .chan_write_flags  (chan_write_flags)
   );
 
   ofp_sram_512x32 u_chan_buf [3:0] (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .enable  (chan_enable),
-    .write   (chan_write),
-    .addr    (chan_addr),
-    .wdata   (chan_wdata),
-    .wmask   (chan_wmask),
-    .rdata   (chan_rdata)
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .enable    (chan_enable),
+    .write     (chan_write),
+    .addr      (chan_addr),
+    .wdata     (chan_wdata),
+    .wmask     (chan_wmask),
+    .rdata     (chan_rdata)
   );
 
   ofp_bfp u_bfp (
-    .clk            (clk_core),
-    .rst_n          (rst_core_n),
-    .copy_start     (copy_start),
-    .chan_collect   (chan_collect),
-    .inv_collect    (inv_collect),
-    .fwd_rank_start (fwd_rank_start),
-    .split_start    (split_start),
-    .bin_start      (bin_start),
-    .inv_rank_start (inv_rank_start),
-    .chan_write     (chan_write),
-    .chan_wdata     (chan_wdata),
-    .chan_shift     (chan_shift),
-    .inv_shift      (inv_shift),
-    .align_shift    (align_shift),
-    .exp_forward    (exp_forward),
-    .exp_inverse    (exp_inverse)
+    .clk              (clk_core),
+    .rst_n            (rst_core_n),
+    .copy_start       (copy_start),
+    .chan_collect     (chan_collect),
+    .inv_collect      (inv_collect),
+    .fwd_rank_start   (fwd_rank_start),
+    .split_start      (split_start),
+    .bin_start        (bin_start),
+    .inv_rank_start   (inv_rank_start),
+    .chan_write_flags (chan_write_flags),
+    .chan_shift       (chan_shift),
+    .inv_shift        (inv_shift),
+    .align_shift      (align_shift),
+    .exp_forward      (exp_forward),
+    .exp_inverse      (exp_inverse)
   );
 
   // lanes

@@ -10,8 +10,7 @@ module ofp_bfp (
   input  logic         bin_start,
   input  logic         inv_rank_start,
 
-  input  logic [3:0]   chan_write,
-  input  logic [127:0] chan_wdata,
+  input  logic [7:0]   chan_write_flags,
 
   output logic [7:0]   chan_shift,
   output logic [1:0]   inv_shift,
@@ -19,20 +18,6 @@ module ofp_bfp (
   output logic [4:0]   exp_forward,
   output logic [4:0]   exp_inverse
 );
-
-  function automatic logic [1:0] peak_flags(input logic [31:0] word);
-    logic signed [15:0] half;
-    peak_flags = '0;
-    for (int n = 0; n < 2; n++) begin
-      half = word[16 * n +: 16];
-      if (half >= 16'sd16384 || half <= -16'sd16384) begin
-        peak_flags[1] = 1'b1;
-      end
-      if (half >= 16'sd8192 || half <= -16'sd8192) begin
-        peak_flags[0] = 1'b1;
-      end
-    end
-  endfunction
 
   function automatic logic [1:0] shift_rule(input logic [1:0] flags);
     if (flags[1]) begin
@@ -45,39 +30,36 @@ module ofp_bfp (
   endfunction
 
   // peak detectors on the write data
-  // the flags of a write are registered before they join the peak, so a latch also takes
-  // the flags still pending from the cycle before, and a write in a latch or clear cycle is dropped
-  logic [1:0] write_flags [4];
+  // chan_write_flags carries the flags of the previous cycle's writes, so the collect gate is
+  // registered with them. A latch then also takes the flags still pending from the cycle
+  // before, and a write in a latch or clear cycle is dropped.
   logic [1:0] chan_pending [4];
   logic [1:0] chan_peak [4];
   logic [1:0] chan_rule [4];
-  logic [1:0] inv_write_flags;
   logic [1:0] inv_pending;
   logic [1:0] inv_peak;
   logic [1:0] inv_rule;
   logic       chan_latch;
+  logic       chan_gate;
+  logic       inv_gate;
 
   assign chan_latch = fwd_rank_start || split_start;
 
-  always_comb begin
-    inv_write_flags = '0;
-    for (int c = 0; c < 4; c++) begin
-      write_flags[c] = chan_write[c] ? peak_flags(chan_wdata[32 * c +: 32]) : 2'b00;
-      inv_write_flags = inv_write_flags | write_flags[c];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_gate <= 1'b0;
+      inv_gate <= 1'b0;
+    end else begin
+      chan_gate <= chan_collect && !chan_latch && !copy_start;
+      inv_gate <= inv_collect && !inv_rank_start && !bin_start;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        chan_pending[c] <= '0;
-      end
-      inv_pending <= '0;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        chan_pending[c] <= (chan_collect && !chan_latch && !copy_start) ? write_flags[c] : 2'b00;
-      end
-      inv_pending <= (inv_collect && !inv_rank_start && !bin_start) ? inv_write_flags : 2'b00;
+  always_comb begin
+    inv_pending = '0;
+    for (int c = 0; c < 4; c++) begin
+      chan_pending[c] = chan_gate ? chan_write_flags[2 * c +: 2] : 2'b00;
+      inv_pending = inv_pending | (inv_gate ? chan_write_flags[2 * c +: 2] : 2'b00);
     end
   end
 

@@ -56,13 +56,26 @@ module ofp_fft_addr (
   output logic [3:0]   chan_write,
   output logic [35:0]  chan_addr,
   output logic [127:0] chan_wdata,
-  output logic [127:0] chan_wmask
+  output logic [127:0] chan_wmask,
+  output logic [7:0]   chan_write_flags
 );
 
   localparam logic [1:0] MODE_NONE = 2'd0;
   localparam logic [1:0] MODE_FWD = 2'd1;
   localparam logic [1:0] MODE_SPLIT = 2'd2;
   localparam logic [1:0] MODE_INV = 2'd3;
+
+  localparam logic [3:0] SOURCE_NONE = 4'd0;
+  localparam logic [3:0] SOURCE_COPY = 4'd1;
+  localparam logic [3:0] SOURCE_LANE0_TOP = 4'd2;
+  localparam logic [3:0] SOURCE_LANE0_BOT_LATE = 4'd3;
+  localparam logic [3:0] SOURCE_SPLIT_EDGE = 4'd4;
+  localparam logic [3:0] SOURCE_LANE1_TOP = 4'd5;
+  localparam logic [3:0] SOURCE_SPLIT_V = 4'd6;
+  localparam logic [3:0] SOURCE_LANE0_TOP_LATE = 4'd7;
+  localparam logic [3:0] SOURCE_LANE1_TOP_LATE = 4'd8;
+  localparam logic [3:0] SOURCE_LANE1_BOT_LATE = 4'd9;
+  localparam logic [3:0] SOURCE_BIN_Z = 4'd10;
 
   localparam int FWD_RANK_CYCLES = 520;
   localparam int SPLIT_CYCLES = 527;
@@ -383,6 +396,7 @@ module ofp_fft_addr (
   logic [3:0]  write_request;
   logic [8:0]  port_addr [4];
   logic [31:0] port_wdata [4];
+  logic [3:0]  write_source [4];
 
   assign bin_z_slot = bitrev9(bin_z_index);
   assign lag_slot = lag_index;
@@ -394,12 +408,14 @@ module ofp_fft_addr (
       write_request[c] = 1'b0;
       port_addr[c] = '0;
       port_wdata[c] = '0;
+      write_source[c] = SOURCE_NONE;
 
       if (copy_pending) begin
         request_count[c] = request_count[c] + 3'd1;
         write_request[c] = 1'b1;
         port_addr[c] = {1'b0, copy_word};
         port_wdata[c] = {copy_odd[16 * c +: 16], copy_even[16 * c +: 16]};
+        write_source[c] = SOURCE_COPY;
       end
 
       if (fwd_read_b && cycle[1:0] == 2'(c)) begin
@@ -417,12 +433,14 @@ module ofp_fft_addr (
         write_request[c] = 1'b1;
         port_addr[c] = {1'b0, spread(fwd_top_cycle[8:2], rank[2:0])};
         port_wdata[c] = lane0_top;
+        write_source[c] = SOURCE_LANE0_TOP;
       end
       if (fwd_write_bot && fwd_bot_cycle[1:0] == 2'(c)) begin
         request_count[c] = request_count[c] + 3'd1;
         write_request[c] = 1'b1;
         port_addr[c] = {1'b0, spread(fwd_bot_cycle[8:2], rank[2:0]) | fwd_span};
         port_wdata[c] = lane0_bot_late;
+        write_source[c] = SOURCE_LANE0_BOT_LATE;
       end
 
       if (split_read_a && cycle[1:0] == 2'(c)) begin
@@ -440,12 +458,14 @@ module ofp_fft_addr (
         write_request[c] = 1'b1;
         port_addr[c] = {1'b0, split_u_pair};
         port_wdata[c] = (split_u_pair == 8'd0) ? split_edge_word : lane1_top;
+        write_source[c] = (split_u_pair == 8'd0) ? SOURCE_SPLIT_EDGE : SOURCE_LANE1_TOP;
       end
       if (split_write_v && split_v_cycle[1:0] == 2'(c)) begin
         request_count[c] = request_count[c] + 3'd1;
         write_request[c] = 1'b1;
         port_addr[c] = {1'b0, 8'd0 - split_v_pair};
         port_wdata[c] = split_v_word;
+        write_source[c] = SOURCE_SPLIT_V;
       end
 
       for (int operand = 0; operand < 4; operand++) begin
@@ -459,10 +479,22 @@ module ofp_fft_addr (
           write_request[c] = 1'b1;
           port_addr[c] = word_of(inv_write_index[9 * operand + 1 +: 7]);
           case (operand)
-            0: port_wdata[c] = lane0_top_late;
-            1: port_wdata[c] = lane0_bot_late;
-            2: port_wdata[c] = lane1_top_late;
-            default: port_wdata[c] = lane1_bot_late;
+            0: begin
+              port_wdata[c] = lane0_top_late;
+              write_source[c] = SOURCE_LANE0_TOP_LATE;
+            end
+            1: begin
+              port_wdata[c] = lane0_bot_late;
+              write_source[c] = SOURCE_LANE0_BOT_LATE;
+            end
+            2: begin
+              port_wdata[c] = lane1_top_late;
+              write_source[c] = SOURCE_LANE1_TOP_LATE;
+            end
+            default: begin
+              port_wdata[c] = lane1_bot_late;
+              write_source[c] = SOURCE_LANE1_BOT_LATE;
+            end
           endcase
         end
       end
@@ -477,6 +509,7 @@ module ofp_fft_addr (
         write_request[c] = 1'b1;
         port_addr[c] = word_of(bin_z_slot[7:1]);
         port_wdata[c] = bin_z_data;
+        write_source[c] = SOURCE_BIN_Z;
       end
 
       if (lag_read && bank_of(lag_slot) == 2'(c)) begin
@@ -497,6 +530,80 @@ module ofp_fft_addr (
   end
 
   assign chan_wmask = '1;
+
+  // peak flags of the written words
+  // The flags are taken from the source registers and the chosen source is registered, so the
+  // flags reach ofp_bfp a cycle after the write without the write mux in their path.
+  function automatic logic [1:0] peak_flags(input logic [31:0] word);
+    logic signed [15:0] half;
+    peak_flags = '0;
+    for (int n = 0; n < 2; n++) begin
+      half = word[16 * n +: 16];
+      if (half >= 16'sd16384 || half <= -16'sd16384) begin
+        peak_flags[1] = 1'b1;
+      end
+      if (half >= 16'sd8192 || half <= -16'sd8192) begin
+        peak_flags[0] = 1'b1;
+      end
+    end
+  endfunction
+
+  logic [3:0] flag_source [4];
+  logic [1:0] copy_flags [4];
+  logic [1:0] lane0_top_flags;
+  logic [1:0] lane0_bot_late_flags;
+  logic [1:0] split_edge_flags;
+  logic [1:0] lane1_top_flags;
+  logic [1:0] split_v_flags;
+  logic [1:0] lane0_top_late_flags;
+  logic [1:0] lane1_top_late_flags;
+  logic [1:0] lane1_bot_late_flags;
+  logic [1:0] bin_z_flags;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        flag_source[c] <= SOURCE_NONE;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        flag_source[c] <= write_source[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      copy_flags[c] <= peak_flags({copy_odd[16 * c +: 16], copy_even[16 * c +: 16]});
+    end
+    lane0_top_flags <= peak_flags(lane0_top);
+    lane0_bot_late_flags <= peak_flags(lane0_bot_late);
+    split_edge_flags <= peak_flags(split_edge_word);
+    lane1_top_flags <= peak_flags(lane1_top);
+    split_v_flags <= peak_flags(split_v_word);
+    lane0_top_late_flags <= peak_flags(lane0_top_late);
+    lane1_top_late_flags <= peak_flags(lane1_top_late);
+    lane1_bot_late_flags <= peak_flags(lane1_bot_late);
+    bin_z_flags <= peak_flags(bin_z_data);
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      case (flag_source[c])
+        SOURCE_COPY: chan_write_flags[2 * c +: 2] = copy_flags[c];
+        SOURCE_LANE0_TOP: chan_write_flags[2 * c +: 2] = lane0_top_flags;
+        SOURCE_LANE0_BOT_LATE: chan_write_flags[2 * c +: 2] = lane0_bot_late_flags;
+        SOURCE_SPLIT_EDGE: chan_write_flags[2 * c +: 2] = split_edge_flags;
+        SOURCE_LANE1_TOP: chan_write_flags[2 * c +: 2] = lane1_top_flags;
+        SOURCE_SPLIT_V: chan_write_flags[2 * c +: 2] = split_v_flags;
+        SOURCE_LANE0_TOP_LATE: chan_write_flags[2 * c +: 2] = lane0_top_late_flags;
+        SOURCE_LANE1_TOP_LATE: chan_write_flags[2 * c +: 2] = lane1_top_late_flags;
+        SOURCE_LANE1_BOT_LATE: chan_write_flags[2 * c +: 2] = lane1_bot_late_flags;
+        SOURCE_BIN_Z: chan_write_flags[2 * c +: 2] = bin_z_flags;
+        default: chan_write_flags[2 * c +: 2] = 2'b00;
+      endcase
+    end
+  end
 
   // butterfly latency check
   // every transform butterfly must finish writing within eight cycles of its

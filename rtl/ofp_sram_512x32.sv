@@ -1,6 +1,7 @@
 module ofp_sram_512x32 (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -16,7 +17,8 @@ module ofp_sram_512x32 (
   logic read_clk;
   logic [31:0] macro_rdata;
 
-  assign access = enable && !scan_en;
+  // scan_mode rather than scan_en, so that a capture cycle cannot reach the array either
+  assign access = enable && !scan_mode;
   assign write_access = access && write;
   assign read_access = access && !write;
 

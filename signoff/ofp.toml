@@ -113,8 +113,3 @@ reason = "reserved bits of the event word, driven 0 (doc/interface.rst, Event st
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave without bursts needs only htrans[1] to tell a transfer from IDLE or BUSY"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "kept for the chip's test controller; the clock gates and SRAM wrappers take scan_en as their test enable"

@@ -114,8 +114,6 @@ Open:
   and two control terms of the lag and address units. Each changes no output
   for any legal input; doc/testbench.rst gives the argument, which is written
   out by hand and not proved by a tool.
-- scan_mode is not read by the RTL; clock gates and SRAM wrappers use scan_en
-  as the test enable. It is listed as an unread input for sign-off.
 - scripts/check_floorplan.tcl is meant for the placed database. On the final
   one its channel fill counts the filler cells, its chain trace stops at hold
   buffers and its notch item stops on an object without a box, so `make
