@@ -468,9 +468,11 @@ At 1.4:1 the bounding box is about 2,350 um by 1,680 um, and the notch about
 every synthesis. The outline is fixed at RTL freeze from the frozen,
 scan-ready netlist at the chosen LANES.
 
-RTL freeze is declared on the RTL of commit ae96010 (LANES = 3), and the
-outline in flow/ofp/outline_frozen.tcl comes from its netlist. After freeze,
-an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared on the RTL of commit 7608132 (LANES = 3), which
+carries the one change after the first freeze on commit ae96010 (see `RTL
+change after freeze`_). The outline in flow/ofp/outline_frozen.tcl comes from
+the netlist of ae96010 and is kept. After freeze, an RTL change needs a
+reason from a report, a review or a failing test.
 
 RTL change after freeze
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -23,8 +23,10 @@ recorded full sign-off run ended SIGNOFF OPEN: 26 checks passed, among them
 routing, LVS, parasitics, DRC and antennas, and electrical, slack and clocks
 are open; every miss stands in signoff/pending.
 
-RTL freeze is declared on the RTL of commit ae96010 (three lanes), and the
-outline is frozen in flow/ofp/outline_frozen.tcl.
+RTL freeze is declared on the RTL of commit 7608132 (three lanes), which
+changes the peak detector and the scan_mode input of the first freeze commit
+ae96010 (doc/specification.rst, RTL change after freeze), and the outline is
+frozen in flow/ofp/outline_frozen.tcl.
 
 ## Targets and results
 
