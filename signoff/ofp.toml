@@ -114,11 +114,6 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave without bursts needs only htrans[1] to tell a transfer from IDLE or BUSY"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "kept for the chip's test controller; the clock gates and SRAM wrappers take scan_en as their test enable"
-
 # runs beyond the twelve of design.json
 [[extra_bench]]
 top = "ofp_tb"

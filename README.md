@@ -23,8 +23,10 @@ recorded full sign-off run ended SIGNOFF OPEN: 26 checks passed, among them
 routing, LVS, parasitics, DRC and antennas, and electrical, slack and clocks
 are open; every miss stands in signoff/pending.
 
-RTL freeze is declared on the RTL of commit ae96010 (three lanes), and the
-outline is frozen in flow/ofp/outline_frozen.tcl.
+RTL freeze is declared on the RTL of commit 7608132 (three lanes), which
+changes the peak detector and the scan_mode input of the first freeze commit
+ae96010 (doc/specification.rst, RTL change after freeze), and the outline is
+frozen in flow/ofp/outline_frozen.tcl.
 
 ## Targets and results
 
@@ -125,10 +127,6 @@ Open:
   slack change under the derates, rise and fall alike, and their output arcs
   give late delays only. No model has been compared with a flat chip-level
   run, and no chip tool has read the LEF abstract.
-- scan_mode is not read by the RTL; clock gates and SRAM wrappers use scan_en
-  as the test enable. It is listed as an unread input for sign-off. `make
-  scan_capture` therefore fails: in a capture cycle with scan_mode at 1 the
-  record buffer and the channel buffers are enabled (doc/checks.rst).
 - scripts/check_floorplan.tcl is meant for the placed database. On the final
   one its channel fill counts the filler cells, its chain trace stops at hold
   buffers and its notch item stops on an object without a box, so `make
@@ -159,7 +157,7 @@ database and the scan shift through every chain.
 | `make check` | scripts/check_floorplan.tcl on the placed database |
 | `make early` | `signoff run signoff/ofp.toml --early build/ofp/3_place.odb` |
 | `make test` | model tests, reset simulation, bench, coverage and mutants |
-| `make scan_capture` | capture cycles with scan_mode at 1, in which the SRAM enables must stay off (fails on the present RTL) |
+| `make scan_capture` | capture cycles with scan_mode at 1, in which the SRAM enables must stay off |
 | `make signoff` | everything to GDS, the views, the full sign-off run, the own checks and the SRAM path report at slow and fast; fails unless all pass and sign-off says PASS |
 
 Each stage keeps a content-hash stamp and reruns only when its inputs change.
