@@ -253,17 +253,64 @@ proc buffer_loads {net loads master name} {
     return $inst
 }
 
-# sinks that share a net with further stages get a buffer of their own, so that a delay can be
-# put ahead of them alone
-proc isolate_clock_sinks {port master} {
+# Sinks gathered in order of x into clusters of at most size sinks, each within a square of the
+# given diameter that starts at its leftmost sink.
+proc cluster_sinks {sinks size diameter} {
+    set reach [flow_dbu $diameter]
+    set remaining [lsort -integer -index 1 [lmap iterm $sinks {list $iterm {*}[iterm_center $iterm]}]]
+    set clusters {}
+    while {[llength $remaining]} {
+        lassign [lindex $remaining 0] - x0 y0
+        set near {}
+        set far {}
+        foreach item $remaining {
+            lassign $item iterm x y
+            if {[llength $near] < $size && $x - $x0 <= $reach && abs($y - $y0) <= $reach / 2} {
+                lappend near $item
+            } else {
+                lappend far $item
+            }
+        }
+        lappend clusters [lmap item $near {lindex $item 0}]
+        set remaining $far
+    }
+    return $clusters
+}
+
+# Sinks that share a net with further stages get buffers of their own, one for each cluster, so
+# that a delay can be put ahead of them alone. One buffer for all of them drove lane-2 flops
+# spread over 517 um, which read 157 ps of clock slew at the typical corner.
+proc isolate_clock_sinks {port master size diameter} {
     set added 0
     dict for {net entry} [clock_tree_nets $port] {
         set sinks [dict get $entry sinks]
         if {![llength $sinks] || ![llength [dict get $entry children]]} {
             continue
         }
-        buffer_loads $net $sinks $master [format "clkiso_%d" [incr ::clock_isolate_index]]
-        incr added
+        foreach cluster [cluster_sinks $sinks $size $diameter] {
+            buffer_loads $net $cluster $master [format "clkiso_%d" [incr ::clock_isolate_index]]
+            incr added
+        }
+    }
+    return $added
+}
+
+# leaf nets whose sinks spread wider than a cluster get a buffer for each cluster
+proc split_wide_clock_leaves {port master size diameter} {
+    set added 0
+    dict for {net entry} [clock_tree_nets $port] {
+        set sinks [dict get $entry sinks]
+        if {![llength $sinks] || [llength [dict get $entry children]]} {
+            continue
+        }
+        set clusters [cluster_sinks $sinks $size $diameter]
+        if {[llength $clusters] < 2} {
+            continue
+        }
+        foreach cluster $clusters {
+            buffer_loads $net $cluster $master [format "clkwide_%d" [incr ::clock_wide_index]]
+            incr added
+        }
     }
     return $added
 }
@@ -601,4 +648,81 @@ proc spread_clock_tree {ports gcell_um reach rounds} {
             break
         }
     }
+}
+
+# boxes of the supply stripes on a layer, with their via columns below
+proc strap_boxes {layer_name} {
+    set boxes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+# clock stages on the nets above the leaf level
+proc clock_trunk_stages {ports} {
+    set stages [dict create]
+    foreach net [clock_trunk_nets $ports] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+            if {[$iterm isInputSignal] && [stage_output $iterm] eq "NULL"} continue
+            dict set stages [$inst getName] $inst
+        }
+    }
+    return [dict values $stages]
+}
+
+# The via stacks under each TopMetal1 stripe fill Metal2 to Metal5 over its width, so a clock stage
+# under or beside one reached Metal4 only by a jog on Metal2 or Metal3. Each stage above the leaf
+# level that lies within margin of a stripe moves sideways to the nearer clear side; the caller
+# legalizes.
+proc clear_strap_columns {ports layer_name margin} {
+    set straps [strap_boxes $layer_name]
+    set gap [flow_dbu $margin]
+    set moved 0
+    foreach inst [clock_trunk_stages $ports] {
+        set box [$inst getBBox]
+        foreach strap $straps {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {[$box yMax] < $sy0 || [$box yMin] > $sy1} continue
+            if {[$box xMax] <= $sx0 - $gap || [$box xMin] >= $sx1 + $gap} continue
+            lassign [$inst getLocation] x y
+            set left [expr {$sx0 - $gap - [$box xMax]}]
+            set right [expr {$sx1 + $gap - [$box xMin]}]
+            set shift [expr {abs($left) < abs($right) ? $left : $right}]
+            $inst setLocation [expr {$x + $shift}] $y
+            incr moved
+            break
+        }
+    }
+    return $moved
+}
+
+# Each pin of a clock net above the leaf level gets its global-routing cells' capacity cut on the
+# given layers, so that other nets leave the clock net room for a straight via stack to Metal4.
+# Without it the detailed router landed on Metal4 up to a cell away and jogged on Metal2 and
+# Metal3 beyond the pin access that the clock routing report allows.
+proc reserve_clock_pin_access {ports layers adjustment reach} {
+    set grow [flow_dbu $reach]
+    set count 0
+    foreach net [clock_trunk_nets $ports] {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set area [list [flow_um [expr {[$box xMin] - $grow}]] [flow_um [expr {[$box yMin] - $grow}]] \
+                [flow_um [expr {[$box xMax] + $grow}]] [flow_um [expr {[$box yMax] + $grow}]]]
+            foreach layer $layers {
+                set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
+            }
+            incr count
+        }
+    }
+    return $count
 }

@@ -12,6 +12,11 @@ set cts_gate_cluster_size 8
 set cts_gate_cluster_diameter 150
 set cts_buffer_distance 300
 
+# leaf clusters made after the tree, buffered for the typical corner's 150 ps with margin
+set leaf_buffer sg13g2_buf_8
+set leaf_cluster_size 8
+set leaf_cluster_diameter 100
+
 # stage spreading: the global router's cell is 15 tracks of 0.48 um
 set gcell_um 7.2
 set spread_reach 3
@@ -76,8 +81,18 @@ set clock_balance_index 0
 proc no_bound {iterm} {
     return ""
 }
-puts "[isolate_clock_sinks clk_core sg13g2_buf_4] sink groups given a buffer of their own"
+set clock_wide_index 0
+puts "[isolate_clock_sinks clk_core $leaf_buffer $leaf_cluster_size $leaf_cluster_diameter] sink groups given a buffer of their own"
+foreach clock {clk_core hclk clk_smp} {
+    puts "[split_wide_clock_leaves $clock $leaf_buffer $leaf_cluster_size $leaf_cluster_diameter] buffers split wide $clock leaves"
+}
 puts "[balance_clock_tree clk_core 0.35 $balance_masters 0.04 no_bound] clock stages put in for the registers"
+
+# hclk port registers
+# Every hclk register is on a port path, and sign-off holds each within 0.6 ns of their mean
+# arrival. The registers on the port net and the gated branches are balanced as one group.
+puts "[isolate_clock_sinks hclk $leaf_buffer $leaf_cluster_size $leaf_cluster_diameter] hclk sink groups given a buffer of their own"
+puts "[balance_clock_tree hclk 0.25 $balance_masters 0.04 no_bound] clock stages put in for hclk"
 
 # SRAM clock pins, no later than the read registers
 set macro_reads [dict create]
@@ -98,6 +113,16 @@ detailed_placement
 # Stages on one net above the leaf level are kept out of each other's global-routing cells, so that
 # the detailed router joins them on the clock layers and not in the pin-access guides below.
 spread_clock_tree {clk_core hclk clk_smp} $gcell_um $spread_reach $spread_rounds
+
+# strap via columns
+# Stages above the leaf level keep 2 um from the TopMetal1 stripes and two sites free on either
+# side, so that their pins reach Metal4 by a straight via stack.
+set trunk_stages [clock_trunk_stages {clk_core hclk clk_smp}]
+foreach inst $trunk_stages {
+    dpl::set_padding_inst $inst 2 2
+}
+puts "[clear_strap_columns {clk_core hclk clk_smp} TopMetal1 2.0] of [llength $trunk_stages] clock stages moved off the strap via columns"
+detailed_placement
 global_connect
 estimate_parasitics -placement
 foreach item $sram_clocks {
