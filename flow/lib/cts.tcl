@@ -705,24 +705,3 @@ proc clear_strap_columns {ports layer_name margin} {
     }
     return $moved
 }
-
-# Each pin of a clock net above the leaf level gets its global-routing cells' capacity cut on the
-# given layers, so that other nets leave the clock net room for a straight via stack to Metal4.
-# Without it the detailed router landed on Metal4 up to a cell away and jogged on Metal2 and
-# Metal3 beyond the pin access that the clock routing report allows.
-proc reserve_clock_pin_access {ports layers adjustment reach} {
-    set grow [flow_dbu $reach]
-    set count 0
-    foreach net [clock_trunk_nets $ports] {
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            set area [list [flow_um [expr {[$box xMin] - $grow}]] [flow_um [expr {[$box yMin] - $grow}]] \
-                [flow_um [expr {[$box xMax] + $grow}]] [flow_um [expr {[$box yMax] + $grow}]]]
-            foreach layer $layers {
-                set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
-            }
-            incr count
-        }
-    }
-    return $count
-}
