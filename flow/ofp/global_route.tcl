@@ -9,7 +9,9 @@ set diode_master sg13g2_antennanp
 set congestion_iterations 50
 
 # repair on the global route
-set slew_margin 20
+# Routed nets between two repair buffers of 100 um and more came out up to 16% longer than their
+# global route (99th percentile), which raises a wire-bound slew by about a third.
+set slew_margin 25
 set cap_margin 20
 set setup_margin 0.0
 set hold_margin 0.05

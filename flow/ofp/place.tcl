@@ -20,11 +20,6 @@ foreach macro [[ord::get_db_block] getInsts] {
     place_read_registers $macro $pairs $read_register_rows
 }
 
-# tie cells
-# the netlist shares one tie cell per value over thousands of pins, so every pin gets its own
-repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
-
 # west column channels
 foreach channel [block_column_channels $channel_min] {
     puts "soft blockage over channel $channel"
@@ -38,6 +33,13 @@ set chains [stitch_scan_chains $scan_chain_clocks $scan_enable_port $sync_first_
 foreach chain $chains {
     puts [format "scan chain %d on %-8s %6d flops" {*}$chain]
 }
+
+# tie cells
+# The netlist shares one tie cell per value over thousands of pins, so every pin gets its own. They
+# are put in after global placement, which carried ties put in before it up to 750 um away from
+# their SRAM pins along the crowded macro edges.
+repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # electrical repair
 # The func SDC holds scan_en at 0, and the resizer leaves a constant net alone. The enable is freed
