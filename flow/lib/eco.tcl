@@ -40,6 +40,9 @@ proc lock_unchanged_cells {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set status [$inst getPlacementStatus]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
         if {[dict exists $touched [$inst getName]]} {
             if {$status eq "FIRM"} {
                 $inst setPlacementStatus PLACED
@@ -56,6 +59,50 @@ proc unlock_cells {insts} {
     foreach inst $insts {
         $inst setPlacementStatus PLACED
     }
+}
+
+# Tie cells that global placement carried away from their one load are put back on its pin, for
+# legalization to place beside it. A long tie net breaks the tighter fast-corner slew limit at SRAM
+# BIST inputs.
+proc return_ties_to_loads {limit} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [lindex [lmap iterm [$inst getITerms] {
+            expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+        }] 0]
+        if {$output eq "" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lmap iterm [[$output getNet] getITerms] {
+            expr {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+        }]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        lassign [iterm_center [lindex $loads 0]] x y
+        lassign [iterm_center $output] tie_x tie_y
+        if {abs($x - $tie_x) + abs($y - $tie_y) <= [flow_dbu $limit]} {
+            continue
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}
+
+proc destroy_net_wires {nets} {
+    set count 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
 }
 
 # repair_timing can leave hold misses that it will not touch (RSZ-0064), so each remaining endpoint

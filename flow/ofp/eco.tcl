@@ -12,15 +12,15 @@ source $flow_root/flow/lib/eco.tcl
 proc refresh_nets {args} {}
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set slew_margin 20
+# Routed nets between two repair buffers of 100 um and more came out up to 16% longer than their
+# global route (99th percentile), which raises a wire-bound slew by about a third.
+set slew_margin 25
 set cap_margin 20
 set setup_margin 0.05
-set grt_setup_margin 0.0
 # sign-off read -0.020 ns of hold after a fresh route whose repair held 0.05 ns
 set hold_margin 0.1
 set repair_passes 10
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set congestion_iterations 50
 set diode_master sg13g2_antennanp
 set antenna_rounds 3
 set end_iteration 64
@@ -41,6 +41,8 @@ set spread_rounds 4
 set hold_passes 100
 set hold_fix_index 0
 set hold_fix_setup_room 1.5
+# a tie cell further than this from its load is put back beside it
+set tie_reach 20.0
 
 flow_load 6_1_fill {slow fast}
 flow_source_rc $flow_root/flow/ofp/clock_rc.tcl
@@ -67,9 +69,8 @@ foreach name [sta::scenes] {
 
 # repair
 # The SPEF holds every unchanged net, and the resizer estimates the ones that it changes. Cells whose
-# nets are unchanged keep their place. Every wire is then taken off and the design is routed again
-# from a fresh global route: a detailed route over the existing wires left clock nets with the
-# double-width rule open where it rerouted them.
+# nets are unchanged keep their place, and only the changed nets are routed again, between
+# global_route -start_incremental and -end_incremental, so the other nets keep their wires.
 lassign [clock_sink_spread clk_core] early late
 puts [format "clk_core sinks from %.3f to %.3f ns" $early $late]
 if {$late - $early > $skew_target} {
@@ -78,34 +79,49 @@ if {$late - $early > $skew_target} {
 if {$misses} {
     set before [net_pins]
     remove_fillers
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+
+    # tie cells
+    puts "[return_ties_to_loads $tie_reach] tie cells put back beside their loads"
+
+    # clock leaves and port registers
     # The tree is not balanced again here: in run 2026-12-23-reroute, 60 delay stages put in on the
     # extracted arrivals left 0.667 ns of skew after the fresh route, and a trial without them 0.655.
     set clock_leaf_index [highest_index clkleaf]
     puts "[split_slow_clock_leaves {clk_core hclk clk_smp} $clock_leaf_slew $clock_leaf_span sg13g2_buf_4] buffers put in on spread clock leaf nets"
     set clock_port_index [highest_index clkport]
     puts "[delay_early_port_registers hclk $port_register_limit $port_register_master] buffers put in ahead of early hclk port registers"
+
+    # electrical and timing repair
     unset_case_analysis [get_ports $scan_enable_port]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis 0 [get_ports $scan_enable_port]
     repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
     repair_timing -hold -hold_margin $hold_margin -max_passes $hold_passes
     puts "[mend_hold_endpoints sg13g2_dlygate4sd3_1 3] delay cells put in where hold repair stopped"
+
+    # legalization
     set locked [lock_unchanged_cells $before]
     detailed_placement
     unlock_cells $locked
     spread_clock_tree {clk_core hclk clk_smp} $gcell_um $spread_reach $spread_rounds
     check_placement -verbose
     global_connect
-    puts "[llength [changed_nets $before]] nets changed"
+
+    # clock rule and changed wires
+    # The rule goes on before the wires are taken off, and every changed net loses its wire, so that
+    # no clock net that gains the rule keeps a wire drawn without it.
     set ruled [clock_nets_without_rule {clk_core hclk clk_smp}]
     assign_clock_rule clock_double $ruled
     puts "clock_double on [llength $ruled] new clock nets"
+    set changed [lsort -unique [concat [changed_nets $before] $ruled]]
+    puts "[llength $changed] nets changed, [destroy_net_wires $changed] of them lose their wires"
 
     # route
-    puts "[destroy_signal_wires] nets lose their wires"
-    route_global 6_2_eco $layer_adjustments $congestion_iterations
-    repair_on_global_route 6_2_eco $scan_enable_port $slew_margin $cap_margin $grt_setup_margin $hold_margin $repair_passes
-    route_antennas 6_2_eco $diode_master
+    global_route -end_incremental
     route_detailed 6_2_eco $diode_master $antenna_rounds $end_iteration
     filler_placement $fill_cells
     check_placement -verbose
