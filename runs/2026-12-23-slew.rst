@@ -4,9 +4,9 @@ Run 2026-12-23-slew
 Flow of run 2026-12-23-capscale (commit 18ce855) with an incremental ECO
 stage, RTL of the freeze commit ae96010, three lanes. Only the ECO was run
 again (``make eco THREADS=4`` on the build of run 2026-12-23-capscale, whose
-stamps held for every earlier stage), from 18:03 to 18:47 UTC. The place and grt changes of this run
-are committed but have not run, because each needs the flow from placement
-to the ECO again.
+stamps held for every earlier stage), from 18:03 to 18:47 UTC. The place and
+grt changes of this run are committed but have not run, because each needs
+the flow from placement to the ECO again.
 
 Sign-off's electrical check of run 2026-12-23-capscale read 68 pins over the
 slew limit at the slow corner, 7 at typical and 9 at fast::
@@ -78,8 +78,8 @@ kept. Cells whose nets are unchanged stay locked during legalization, and the
 SRAMs are no longer freed there.
 
 Two mismatches bear on the clock rule. First, a net that gains the rule in
-the ECO (a leaf net that now drives a clkleaf or clkport buffer) kept its old
-wire, drawn without the rule, unless its pins had changed. The rule is now
+the ECO (a leaf net that now drives a clkleaf or clkport buffer) can keep its
+old wire, drawn without the rule, where its pins do not change. The rule is now
 put on before the wires are taken off, and every net that gains it is
 counted as changed. Second, the global router treats a clock net as a leaf,
 routed on the signal layers without the clock layer range, as soon as it
@@ -87,9 +87,9 @@ carries one register clock pin (isNonLeafClock), while clock_upper_nets gives
 the rule to every net that drives a buffer. On 6_1_fill.odb, 443 of the 1,024
 nets with clock_double also drive flops (clknet_1_1__leaf_hclk,
 clknet_3_*__leaf_clk_smp and the like). Those nets are routed as leaves with a
-double-width rule, which fits the clock routing report's Metal2 and Metal3
-exceptions. Clock-net routing settings belong to the clock tree and were left
-as they are.
+double-width rule, which may explain part of the clock routing report's
+Metal2 and Metal3 exceptions; that was not checked. Clock-net routing
+settings belong to the clock tree and were left as they are.
 
 ECO figures
 -----------
