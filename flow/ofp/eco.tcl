@@ -44,6 +44,35 @@ set hold_fix_setup_room 1.5
 # a tie cell further than this from its load is put back beside it
 set tie_reach 20.0
 
+# One repair of the changed design: electrical, setup and hold repair, legalization with the
+# unchanged cells locked, the clock rule on new clock nets, and the wires of every changed net taken off.
+proc repair_changes {before} {
+    # electrical and timing repair
+    unset_case_analysis [get_ports $::scan_enable_port]
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    set_case_analysis 0 [get_ports $::scan_enable_port]
+    repair_timing -setup -setup_margin $::setup_margin -max_passes $::repair_passes
+    repair_timing -hold -hold_margin $::hold_margin -max_passes $::hold_passes
+    puts "[mend_hold_endpoints sg13g2_dlygate4sd3_1 3] delay cells put in where hold repair stopped"
+
+    # legalization
+    set locked [lock_unchanged_cells $before]
+    detailed_placement
+    unlock_cells $locked
+    spread_clock_tree {clk_core hclk clk_smp} $::gcell_um $::spread_reach $::spread_rounds
+    check_placement -verbose
+    global_connect
+
+    # clock rule and changed wires
+    # The rule goes on before the wires are taken off, and every changed net loses its wire, so that
+    # no clock net that gains the rule keeps a wire drawn without it.
+    set ruled [clock_nets_without_rule {clk_core hclk clk_smp}]
+    assign_clock_rule clock_double $ruled
+    puts "clock_double on [llength $ruled] new clock nets"
+    set changed [lsort -unique [concat [changed_nets $before] $ruled]]
+    puts "[llength $changed] nets changed, [destroy_net_wires $changed] of them lose their wires"
+}
+
 flow_load 6_1_fill {slow fast}
 flow_source_rc $flow_root/flow/ofp/clock_rc.tcl
 set ::clock_tree_built 1
@@ -95,30 +124,16 @@ if {$misses} {
     set clock_port_index [highest_index clkport]
     puts "[delay_early_port_registers hclk $port_register_limit $port_register_master] buffers put in ahead of early hclk port registers"
 
-    # electrical and timing repair
-    unset_case_analysis [get_ports $scan_enable_port]
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    set_case_analysis 0 [get_ports $scan_enable_port]
-    repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
-    repair_timing -hold -hold_margin $hold_margin -max_passes $hold_passes
-    puts "[mend_hold_endpoints sg13g2_dlygate4sd3_1 3] delay cells put in where hold repair stopped"
+    repair_changes $before
 
-    # legalization
-    set locked [lock_unchanged_cells $before]
-    detailed_placement
-    unlock_cells $locked
-    spread_clock_tree {clk_core hclk clk_smp} $gcell_um $spread_reach $spread_rounds
-    check_placement -verbose
-    global_connect
-
-    # clock rule and changed wires
-    # The rule goes on before the wires are taken off, and every changed net loses its wire, so that
-    # no clock net that gains the rule keeps a wire drawn without it.
-    set ruled [clock_nets_without_rule {clk_core hclk clk_smp}]
-    assign_clock_rule clock_double $ruled
-    puts "clock_double on [llength $ruled] new clock nets"
-    set changed [lsort -unique [concat [changed_nets $before] $ruled]]
-    puts "[llength $changed] nets changed, [destroy_net_wires $changed] of them lose their wires"
+    # repair on the global route
+    # repair_design on the SPEF sizes a buffer for a net that it makes as if it drove no wire, since
+    # such a net has no parasitics. The changed nets are routed globally, and the design is repaired
+    # once more on the global route's estimates, which cover every net.
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_changes $before
 
     # route
     global_route -end_incremental
