@@ -133,7 +133,8 @@ Not checked
 Sign-off was not run, and the typical-corner slew and the port skew are own
 readings at the clock stage and at global route, not extracted figures. The
 clock and placement changes also reach the finish and ECO stages, which were
-not run. The two clock steps of the ECO (split_slow_clock_leaves and
-delay_early_port_registers) would find nothing to do on this tree at their
-present limits (0.12 ns of leaf slew at the slow corner, 0.5 ns from the
-hclk mean).
+not run. On the estimates of 5_1_grt.odb the worst clock-pin slew at the slow corner
+is 101 ps and the worst hclk port register lies 0.146 ns from the mean, so the
+two clock steps of the ECO (split_slow_clock_leaves at 0.12 ns,
+delay_early_port_registers at 0.5 ns) would not act. This was not checked on
+extracted wires.
