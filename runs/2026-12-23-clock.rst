@@ -3,7 +3,10 @@ Run 2026-12-23-clock
 
 Clock stage, global and detailed route of the flow of commit 037dace on the placed
 database of run 2026-12-23-capscale (RTL of the freeze commit ae96010, three
-lanes), built with ``make cts grt route THREADS=4`` (cts 5 minutes, grt 27). It works on three clock
+lanes), built with ``make cts grt THREADS=4`` (cts 5 minutes, grt 27). ``make
+route THREADS=4`` was stopped after 29 minutes, still in its second
+iteration (24,809 markers after the first), so the clock routing report was
+not run on this run's wires. It works on three clock
 items that run 2026-12-23-capscale left open: the clock-pin slew at the
 typical corner, the hclk port skew and the clock routing report. The finish,
 ECO and sign-off stages were not run.
@@ -130,7 +133,10 @@ not traced further.
 Not checked
 -----------
 
-Sign-off was not run, and the typical-corner slew and the port skew are own
+The clock routing report was not run on a route of this flow, so the effect
+of the stripe clearance and the padding on its 1,065 exception shapes is not
+known, and the detailed route may be slower with the padding. Sign-off was
+not run, and the typical-corner slew and the port skew are own
 readings at the clock stage and at global route, not extracted figures. The
 clock and placement changes also reach the finish and ECO stages, which were
 not run. On the estimates of 5_1_grt.odb the worst clock-pin slew at the slow corner
