@@ -111,6 +111,31 @@ def halves_records(rng):
     return [ref.to_record(samples)]
 
 
+# The pulse rides on the samples of one parity only, so each channel's extreme lies in the real or
+# the imaginary halves of the copied points while the other halves hold noise.
+COPY_PEAKS = [(0, (8192, 8703, 8448, 8320)), (1, (8320, 8448, 8703, 8192)),
+              (0, (8191, -8192, 16384, -16384))]
+
+
+def copy_peaks_records(rng):
+    records = []
+    for parity, extremes in COPY_PEAKS:
+        shape = ref.pulse_samples(1.0, 0.0, 40 + parity)[0]
+        shape /= shape.max()
+        peak = int(shape.argmax())
+        samples = ref.noise_samples(rng)
+        samples[:, parity::2] += 0.98 * np.outer(extremes, shape[parity::2])
+        samples = np.round(samples)
+        samples[:, peak] = extremes
+
+        # each extreme must be the peak of its channel
+        for c, extreme in enumerate(extremes):
+            if np.abs(np.delete(samples[c], peak)).max() >= abs(extreme):
+                raise ValueError(f"channel {c} has another sample at {abs(extreme)} or beyond")
+        records.append(ref.to_record(samples))
+    return records
+
+
 def window_records(rng):
     return [detector_record(rng, 4000, 0, 37), detector_record(rng, 0, 5000, 60),
             detector_record(rng, 3000, 2000, 41)]
@@ -131,6 +156,8 @@ CASES = {
                   "Full-scale square waves, Nyquist tones, full-scale tones and random records near 2^14."),
     "halves": (halves_records, (0, 511), 7,
                "Channel 2 with even samples at +-24000 and odd samples of noise."),
+    "copy_peaks": (copy_peaks_records, (0, 511), 8,
+                   "Pulses on the even or the odd samples alone, with channel extremes on the edges of the shift rule."),
     "window": (window_records, (30, 45), 5,
                "Lag window 30 to 45, with pulses inside and outside it."),
     "window_empty": (window_empty_records, (100, 99), 6,
