@@ -190,6 +190,11 @@ window_empty   2        LAG_LO 100, LAG_HI 99
 halves         1        channel 2 with even samples at +/-24,000 and odd
                         samples of noise, so only real halves reach 2^14
                         in a rank. Its chi-square saturates
+copy_peaks     3        pulses of A on the even (records 0 and 2) or the
+                        odd samples (record 1) alone, with noise on the
+                        others. Each channel peak is exactly 8192, 8320,
+                        8448 or 8703 in records 0 and 1, and 8191, -8192,
+                        16384 and -16384 in record 2
 =============  =======  ======================================================
 
 Every file holds one hexadecimal word per line, without prefix.

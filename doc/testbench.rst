@@ -80,7 +80,7 @@ plusargs                                          checks
                                                   random moment of traffic (extra_bench). See `Resets from
                                                   a random state`_.
 ``+test=cases +seed=10``                          Cases pulse_pair (back to back), exponents (one record
-                                                  at a time), fullscale and halves.
+                                                  at a time), fullscale, halves and copy_peaks.
 ``+test=window +seed=11``                         Cases window and window_empty, one record at a time.
 ================================================  ==========================================================
 
@@ -112,6 +112,13 @@ next is seen as a mismatch.
 In case halves only the real halves of channel 2 reach 2^14 in the copy
 (even samples at +24000 and -24000, odd samples of noise), so the shift of
 two for its first rank must come from a real half alone.
+
+In case copy_peaks the peak of every channel lies between 8192 and 8703, on
+the even samples in record 0 and on the odd samples in record 1, with noise
+on the other samples. Each half of each channel then decides a first forward
+shift of one on its own, between the rule's step at 8192 and the 8704 that
+one inverted bit of the constant would give. Record 2 places the extremes at
+8191, -8192, 16384 and -16384.
 
 After a run or a case, the bench reads EVENT_COUNT, the three sample link
 counters, EXPONENTS (against exps.hex of the last result) and STATUS. A run
@@ -391,7 +398,8 @@ Surviving mutants
 -----------------
 
 The mutants below change no output for any legal input. They stay listed
-as survivors, since the sign-off proof does not settle them.
+as survivors, since the sign-off proof does not settle them. Each argument
+is written out by hand and is not a proof.
 
 ================================================  ==============================================
 mutant                                            reason
@@ -402,23 +410,30 @@ ofp_lane.sv:125, bit 18 of the carry row          The rounding constant never ha
 rows_im[126] of lane 1 inverted in x & z
 ofp_lag.sv:257, chain_valid[10] stuck at 1 for    The extra updates of best_lag never meet a
 best_lag                                          chi-square below the best.
-ofp_fft_addr.sv:181, mode == MODE_INV stuck at 1  Rank 8 is reached only in the inverse.
+ofp_fft_addr.sv:194, mode == MODE_INV stuck at 1  Rank 8 is reached only in the inverse.
 in inv_done
+ofp_sram_512x64.sv:23, !write stuck at 1 in       The copy never takes a word that the record
+read_access of u_rec_buf                          buffer returned for a write.
 ================================================  ==============================================
 
-Two further mutants survive the draw of the RTL change after freeze, and no
-argument is given for them. Both point at inputs that the testbench does not
-reach.
+The draw after the RTL change also left ofp_fft_addr.sv:545 (8192 read as
+8704 in the flags of the copy words, mutant 20) alive, because no case had a
+peak between 8192 and 8703 in the channel and half that the mutated compare
+reads. Case copy_peaks was added for it, and run test=cases,seed=10 now
+fails on it with ``copy_peaks record 1: expected 002501a8d1fea999
+800000d42a6b000b ..., seen 002501a8abfea9a8 800000d42bed000b``.
 
-================================================  ==============================================
-mutant                                            missing stimulus
-================================================  ==============================================
-ofp_fft_addr.sv:545, 8192 read as 8704 in the     no copied sample half lies between 8192 and
-flag of the copy words                            8703 while deciding the first forward shift
-ofp_sram_512x64.sv:23, !write stuck at 1 in       a record buffer read that would show a
-read_access of u_rec_buf                          read during a write (set aside before the
-                                                  change)
-================================================  ==============================================
+=====================================  =====================  =====================
+``make test THREADS=4``                commit b349104         commit 0fa4a18
+=====================================  =====================  =====================
+mutants caught, all                    26 of 30 (86.7%)       27 of 30 (90.0%)
+mutants caught, control                18 of 20 (90.0%)       18 of 20 (90.0%)
+survivors                              4, 15, 20, 30, 92,     4, 15, 30, 92, 100
+                                       100
+lines / branches covered               98.7% / 96.0%          98.7% / 96.0%
+=====================================  =====================  =====================
+
+The survivors of commit 0fa4a18 are the five mutants of the table above.
 
 Split negation
 ~~~~~~~~~~~~~~
@@ -466,3 +481,27 @@ its mode after rank 7 and the split after one pass, so rank is 8 only in
 the inverse or in MODE_NONE, where cycle_last is 0. inv_done is then the
 same with or without the mode term.
 
+Record buffer read enable
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the mutant, u_rec_buf asserts A_REN in every write cycle as well as in
+every read. The macro then writes through, so its output takes the written
+word and the wrapper's read register loads it one cycle later. The write
+itself is unchanged, and so are the contents of the array.
+
+In any cycle the record buffer port serves either a record write or a copy
+read, never both, because copy_read is copying and not write_word. The copy
+takes rdata only when copy_valid is 1, exactly two cycles after its own
+read, and the read register loads the macro output of that read at the edge
+that starts this cycle. A written word reaches the register two cycles after
+the write cycle, when copy_valid is 0 because that cycle held no read. The
+next copy read loads the register again before its own copy_valid cycle, so
+the copy takes the same words with and without the mutant. This holds for
+the read of word 0 that precedes the write of word 0 of a record started in
+the copy's first cycle. Nothing else reads rec_buf_rdata, and scan_mode
+holds the macro off in both cases.
+
+Runs records, copystart and workload write records during the copy, and
+every run passes with the mutant in place. The RTL has no scan chains. On the scanned netlist a capture cycle after a
+record write could load the written word from the macro output into a
+chain, which the mutants check does not cover.

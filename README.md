@@ -50,7 +50,7 @@ runs/signoff.csv; and from `make test` in CI.
 | starting utilization of the L core | 52 +/- 0.5% | 51.99%, outline frozen | scripts/check_floorplan.tcl in CI |
 | size | about 32,000 instances | 56,513 synthesized cells | sign-off size |
 | RTL line and branch coverage | at least 90% | passed (98.7% lines, 95.9% branches at 6dd0c08) | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 control | passed, four survivors listed below | sign-off mutants |
+| mutants caught | 85% of 30, 70% of 20 control | 27 of 30 and 18 of 20 in `make test` at commit 0fa4a18, five survivors listed below | sign-off mutants |
 | scan shift through every chain | all 8 chains | passed on the final netlist | scripts/scan_shift.sh |
 | four-state reset | no unknown control output | passed | scripts/reset_4state.sh in CI |
 | make signoff from a clean checkout | runs to the end | ran in 165 min at commit 18ce855 | runs/2026-12-23-capscale.rst |
@@ -118,11 +118,12 @@ Open:
   stripes along the rails); the IR check passes without them.
 - Template B reads up to 0.4% low at high amplitude, because its 16-bit
   correlation words round to zero above bin 128 (doc/model.rst).
-- Four mutants survive: a saturating negation of -32768 in the split, one
+- Five mutants survive: a saturating negation of -32768 in the split, one
   carry-save bit of lane 1 fed by a rounding-constant bit that is always 0,
-  and two control terms of the lag and address units. Each changes no output
-  for any legal input; doc/testbench.rst gives the argument, which is written
-  out by hand and not proved by a tool.
+  two control terms of the lag and address units, and the record buffer's
+  read enable held on in write cycles. Each changes no output for any legal
+  input. doc/testbench.rst gives the arguments, which are written out by hand
+  and not proved by a tool.
 - The Liberty models' input constraints are shifted by each input's worst
   slack change under the derates, rise and fall alike, and their output arcs
   give late delays only. No model has been compared with a flat chip-level
