@@ -44,16 +44,18 @@ set hold_fix_setup_room 1.5
 # a tie cell further than this from its load is put back beside it
 set tie_reach 20.0
 
-# One repair of the changed design: electrical, setup and hold repair, legalization with the
-# unchanged cells locked, the clock rule on new clock nets, and the wires of every changed net taken off.
-proc repair_changes {before} {
+# One repair of the changed design: electrical repair, setup and hold repair where asked,
+# legalization with the unchanged cells locked, the clock rule on new clock nets, and the wires of every changed net taken off.
+proc repair_changes {before timing} {
     # electrical and timing repair
     unset_case_analysis [get_ports $::scan_enable_port]
     repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
     set_case_analysis 0 [get_ports $::scan_enable_port]
-    repair_timing -setup -setup_margin $::setup_margin -max_passes $::repair_passes
-    repair_timing -hold -hold_margin $::hold_margin -max_passes $::hold_passes
-    puts "[mend_hold_endpoints sg13g2_dlygate4sd3_1 3] delay cells put in where hold repair stopped"
+    if {$timing} {
+        repair_timing -setup -setup_margin $::setup_margin -max_passes $::repair_passes
+        repair_timing -hold -hold_margin $::hold_margin -max_passes $::hold_passes
+        puts "[mend_hold_endpoints sg13g2_dlygate4sd3_1 3] delay cells put in where hold repair stopped"
+    }
 
     # legalization
     set locked [lock_unchanged_cells $before]
@@ -124,16 +126,15 @@ if {$misses} {
     set clock_port_index [highest_index clkport]
     puts "[delay_early_port_registers hclk $port_register_limit $port_register_master] buffers put in ahead of early hclk port registers"
 
-    repair_changes $before
+    repair_changes $before 1
 
-    # repair on the global route
+    # electrical repair on estimates
     # repair_design on the SPEF sizes a buffer for a net that it makes as if it drove no wire, since
-    # such a net has no parasitics. The changed nets are routed globally, and the design is repaired
-    # once more on the global route's estimates, which cover every net.
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-    repair_changes $before
+    # such a net has no parasitics. The design is repaired once more on placement estimates, which
+    # cover every net. The global route's estimates cannot serve: the routes that the incremental
+    # router keeps for unchanged nets do not reach every pin (RSZ-0074).
+    estimate_parasitics -placement
+    repair_changes $before 0
 
     # route
     global_route -end_incremental
