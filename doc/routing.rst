@@ -15,8 +15,8 @@ grt         clock rule, SRAM pin diodes, global         build/ofp/5_1_grt.odb
             route, repair, antenna repair
 route       detailed route, antenna repair              build/ofp/5_2_route.odb
 finish      filler cells, extracted timing              build/ofp/6_1_fill.odb
-eco         clock balancing, timing and electrical       build/ofp/final.odb, final.def,
-            repair, a fresh route, final views          final.v, final.spef
+eco         clock leaves, timing and electrical          build/ofp/final.odb, final.def,
+            repair, incremental route, final views      final.v, final.spef
 gds         stream and merge                            build/ofp/final.gds
 ==========  ==========================================  ===================================
 
@@ -51,14 +51,23 @@ The tree is shaped afterwards in four steps.
    its wire, or the highest net with a free load where none is early enough.
    The search never passes another clock gate or an inverter. Gates with the
    deepest trees are placed first, since they need the nets nearest the root.
-3. Sinks that share a net with further stages are given a sg13g2_buf_4 of their
-   own, so that a delay can be put ahead of them alone.
+3. Sinks that share a net with further stages, and the sinks of every leaf
+   net that spans more than one cluster, are gathered into clusters of at most
+   8 within a 100 um square, each driven by a sg13g2_buf_8. One sg13g2_buf_4
+   over the whole group spread four lane-2 flops over 517 um and gave them
+   155.7 ps of clock-pin slew at the typical corner (run 2026-12-23-capscale).
 4. Working from the root down, each branch whose earliest sink lies more than
    the skew target below the latest sink gets delay stages (sg13g2_dlygate4sd3,
    sd2, sd1 or sg13g2_buf_2, the largest that fits) in series ahead of its
    driver, as long as no sink of the branch passes the latest arrival. The
    target is 0.35 ns for the registers and 0.40 ns once the SRAM clock pins
-   join, which leaves room below the 0.6 ns limit for routed wires.
+   join, which leaves room below the 0.6 ns limit for routed wires. hclk is
+   balanced the same way to within 0.25 ns, because every hclk register is a
+   port register and the clocks check holds each within 0.6 ns of their mean.
+5. Every stage above the leaf level is moved at least 2 um clear of the
+   TopMetal1 stripes and padded by two sites on each side. Under a stripe the
+   rail via stacks fill Metal2 to Metal5, so a clock pin there reaches its
+   Metal4 wire only by a jog on Metal3.
 
 Arrivals are taken from STA with propagated clocks at the slow corner with the
 aging derate, and the parasitics of every net changed in these steps are
@@ -262,43 +271,45 @@ clk_core arrivals is over 0.45 ns, it removes the fill and works in this order.
 
 1. The tree is not balanced again: in run 2026-12-23-reroute, 60 delay stages
    put in on the extracted arrivals left 0.667 ns of skew after the fresh
-   route, and a trial without them 0.655 ns.
-2. A clock leaf net whose sinks see more than 0.12 ns of slew at the slow
+   route, and a trial without them 0.655 ns. The global router starts its
+   incremental mode here, so that only the nets changed below are routed again.
+2. Each tie cell more than 20 um from its one load is put back on the load's
+   pin for legalization. Global placement carried tie cells up to 750 um along
+   the SRAM edges, and those long tie nets broke the fast-corner slew limit at
+   the BIST inputs (runs/2026-12-23-slew.rst).
+3. A clock leaf net whose sinks see more than 0.12 ns of slew at the slow
    corner and lie more than 150 um apart gets a sg13g2_buf_4 for each group of
-   sinks (the clocks check allows 150 ps at the typical corner). An hclk
-   port register whose clock comes more than 0.5 ns ahead of the mean arrival
-   over every hclk sink gets a sg13g2_buf_2 on its clock (one for each leaf
-   net), since the clocks check holds port registers within 0.6 ns of the
-   mean. Port registers are those that an input reaches, or that reach an
-   output, through logic alone.
-3. repair_design with margins of 20% (scan_en freed), repair_timing for setup
-   with a margin of 0.05 ns and for hold with 0.1 ns (run 2026-12-23-reroute's
-   trial without balancing read -0.020 ns of hold at sign-off with 0.05 ns), and a delay cell
-   (sg13g2_dlygate4sd3_1) ahead of each hold endpoint that repair_timing left,
-   where the pin has at least 1.5 ns of setup slack.
-4. Cells whose nets did not change are locked while the new and resized cells
-   are legalized, and a resized read register, which the place stage fixed
-   beside its SRAM, is freed for it. The clock stages are spread as in the
+   sinks. An hclk port register whose clock comes more than 0.5 ns ahead of
+   the mean arrival over every hclk sink gets a sg13g2_buf_2 on its clock.
+   With the clock stage's leaf clusters and hclk balancing, neither is
+   expected to act.
+4. repair_design with margins of 25% for slew and 20% for capacitance
+   (scan_en freed), repair_timing for setup with a margin of 0.05 ns and for
+   hold with 0.1 ns, and a delay cell (sg13g2_dlygate4sd3_1) ahead of each
+   hold endpoint that repair_timing left, where the pin has at least 1.5 ns
+   of setup slack. The slew margin covers the 99th percentile of the
+   routed-to-global length ratio of nets between repair buffers (1.156 for
+   nets of 100 um and more, which raises a wire-bound slew by about a third).
+5. Cells whose nets did not change are locked while the new and resized cells
+   are legalized, the SRAMs stay fixed, the clock stages are spread as in the
    clock stage, and every new net above the clock leaves gets clock_double.
-5. Every signal and clock wire is taken off, and the design is routed again as
-   in the grt and route stages: global route, the repair on the global route's
-   parasitics, antenna diodes, detailed route and up to three rounds of
-   antenna repair. The rows are filled again.
+   The rule goes on before any wire is taken off, and every changed net,
+   including each that gains the rule, loses its wire.
+6. repair_design runs once more on placement estimates, followed by steps 5
+   again. On the SPEF the resizer sizes a buffer that it puts in for no wire,
+   since its net has no parasitics (EST-0027), and the incremental ECO
+   without this second repair left 139 slew pins at the slow corner. The
+   global route's estimates cannot serve here, because the routes that the
+   incremental router keeps for unchanged nets do not reach every pin
+   (RSZ-0074).
+7. global_route -end_incremental routes the changed nets, and the detailed
+   router with up to three rounds of antenna repair follows. The rows are
+   filled again.
 
 The clock procedures do not re-estimate the nets that they change here. A
 single net's estimate crashes without placement estimates
 (est::computeAverageCutResistance), and with them the resizer stops on the
-nets changed since (EST-0104). A changed net keeps its extracted parasitics
-and a new one has none, which suits clock stages put in beside the pin that
-they drive but leaves the balance approximate; the resizer sizes its own new
-nets on wire-load models (EST-0027).
-
-The whole design is routed again because a detailed route over the existing
-wires does not serve: on the first routed database it left 139 clock nets
-with the double-width rule open, with 245 Min_Area markers on Metal4 and
-Metal5 that the detailed router's own check did not count, and a trial with an
-incremental global route lost the same wires (runs/2026-12-23-routed.rst). A
-fresh route costs the time of the route stage again.
+nets changed since (EST-0104).
 
 The stage fails on any router marker, and writes final.odb, final.def and
 final.v before extraction, which drops the router's patches, and final.spef
@@ -316,10 +327,6 @@ without a parent.
 Results
 -------
 
-The figures of the current flow are in runs/2026-12-23-reroute.rst, those of
-the first routed database in runs/2026-12-23-routed.rst. On 8 threads the
-stages took about 4 minutes for placement, 3 for the clock tree, 15 for global
-route with its repair, 26 for detailed route, 1 for fill and 35 for the ECO
-with its fresh route. Routing, LVS, parasitics, DRC and antennas pass
-sign-off; slew on the SRAM write-data nets, 0.295 ns of setup, the hclk port
-skew, the clk_core skew (0.667 ns) and the clock routing report stay open.
+The figures of the current flow are in runs/runs.rst and the record of the
+latest run named there. The incremental ECO is described in
+runs/2026-12-23-slew.rst, the clock tree in runs/2026-12-23-clock.rst.
