@@ -48,9 +48,9 @@ set tie_reach 20.0
 # legalization with the unchanged cells locked, the clock rule on new clock nets, and the wires of every changed net taken off.
 proc repair_changes {before timing} {
     # electrical and timing repair
-    unset_case_analysis [get_ports $::scan_enable_port]
+    unset_case_analysis [get_ports $::eco_test_ports]
     repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
-    set_case_analysis 0 [get_ports $::scan_enable_port]
+    set_case_analysis 0 [get_ports $::eco_test_ports]
     if {$timing} {
         repair_timing -setup -setup_margin $::setup_margin -max_passes $::repair_passes
         repair_timing -hold -hold_margin $::hold_margin -max_passes $::hold_passes
@@ -74,6 +74,34 @@ proc repair_changes {before timing} {
     set changed [lsort -unique [concat [changed_nets $before] $ruled]]
     puts "[llength $changed] nets changed, [destroy_net_wires $changed] of them lose their wires"
 }
+
+# wire length of every net with a non-default rule
+proc clock_wire_lengths {} {
+    set lengths [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            dict set lengths [$net getName] [[$net getWire] getLength]
+        }
+    }
+    return $lengths
+}
+
+# nets with a non-default rule whose wire the detailed router changed without taking it off
+proc redrawn_clock_nets {lengths} {
+    set redrawn {}
+    dict for {name length} [clock_wire_lengths] {
+        if {[dict exists $lengths $name] && [dict get $lengths $name] != $length} {
+            lappend redrawn [[ord::get_db_block] findNet $name]
+        }
+    }
+    return $redrawn
+}
+
+set redraw_rounds 2
+# The func SDC holds scan_en and scan_mode at 0, and the resizer leaves a constant net alone, so
+# both are freed while it repairs. The place stage freed scan_en alone, which left the 46 loads of
+# scan_mode on one net of 2.0 ns slew (run 2026-12-23-closure).
+set eco_test_ports [list $scan_enable_port scan_mode]
 
 flow_load 6_1_fill {slow fast}
 flow_source_rc $flow_root/flow/ofp/clock_rc.tcl
@@ -109,6 +137,7 @@ if {$late - $early > $skew_target} {
 }
 if {$misses} {
     set before [net_pins]
+    set clock_lengths [clock_wire_lengths]
     remove_fillers
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -139,6 +168,21 @@ if {$misses} {
     # route
     global_route -end_incremental
     route_detailed 6_2_eco $diode_master $antenna_rounds $end_iteration
+
+    # clock nets redrawn in part
+    # Around the changed nets the detailed router redraws parts of unchanged double-width clock nets,
+    # and extraction then leaves some of their loads unjoined (118 partially annotated drivers in run
+    # 2026-12-23-closure). Each such net loses its wire and is routed again whole.
+    for {set round 0} {$round < $redraw_rounds} {incr round} {
+        set redrawn [redrawn_clock_nets $clock_lengths]
+        puts "[llength $redrawn] clock nets redrawn in part, round $round"
+        if {![llength $redrawn]} {
+            break
+        }
+        destroy_net_wires $redrawn
+        route_detailed 6_2_eco $diode_master $antenna_rounds $end_iteration
+        set clock_lengths [clock_wire_lengths]
+    }
     filler_placement $fill_cells
     check_placement -verbose
     global_connect
