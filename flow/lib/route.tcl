@@ -100,12 +100,12 @@ proc route_global {stage layer_adjustments iterations {congested_db ""}} {
 # Repair on parasitics of the global route, which see the detours around the macros that the
 # placement estimate misses. The resizer routes the nets that it changes incrementally, and the cells
 # that legalization moves are routed again after it. scan_en is freed for the electrical repair.
-proc repair_on_global_route {stage scan_port slew_margin cap_margin setup_margin hold_margin passes} {
+proc repair_on_global_route {stage test_ports slew_margin cap_margin setup_margin hold_margin passes} {
     estimate_parasitics -global_routing
     report_corner_slack [flow_report $stage timing_before_repair]
-    unset_case_analysis [get_ports $scan_port]
+    unset_case_analysis [get_ports $test_ports]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    set_case_analysis 0 [get_ports $scan_port]
+    set_case_analysis 0 [get_ports $test_ports]
     repair_timing -setup -setup_margin $setup_margin -max_passes $passes
     repair_timing -hold -hold_margin $hold_margin -max_passes $passes
     global_route -start_incremental

@@ -58,11 +58,11 @@ detailed_placement
 
 # electrical repair
 # The tree builder moves each clock gate towards its flops, which stretches the enable nets. scan_en
-# is freed as in the place stage so that its tree is repaired too.
-unset_case_analysis [get_ports $scan_enable_port]
+# and scan_mode are freed as in the place stage so that their trees are repaired too.
+unset_case_analysis [get_ports $test_ports]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports $test_ports]
 detailed_placement
 flow_save 4_0_tree
 

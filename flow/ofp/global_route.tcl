@@ -39,7 +39,7 @@ global_connect
 
 # global route, repair and antennas
 route_global 5_1_grt $layer_adjustments $congestion_iterations $build_dir/5_1_grt_congested.odb
-repair_on_global_route 5_1_grt $scan_enable_port $slew_margin $cap_margin $setup_margin $hold_margin $repair_passes
+repair_on_global_route 5_1_grt $test_ports $slew_margin $cap_margin $setup_margin $hold_margin $repair_passes
 route_antennas 5_1_grt $diode_master
 
 flow_save 5_1_grt

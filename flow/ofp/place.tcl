@@ -42,13 +42,14 @@ repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # electrical repair
-# The func SDC holds scan_en at 0, and the resizer leaves a constant net alone. The enable is freed
-# here so that its 6,000 loads get a buffer tree, and held again for the timing reports.
-unset_case_analysis [get_ports $scan_enable_port]
+# The func SDC holds scan_en and scan_mode at 0, and the resizer leaves a constant net alone. Both
+# are freed here so that their loads (6,000 and 46) get buffer trees, and held again for the
+# timing reports.
+unset_case_analysis [get_ports $test_ports]
 buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports $test_ports]
 
 # legalization
 detailed_placement

@@ -78,6 +78,8 @@ set macro_strap_pitch 60.0
 
 # scan
 set scan_enable_port scan_en
+# test controls that the func SDC holds at 0, freed while the resizer repairs their nets
+set test_ports {scan_en scan_mode}
 set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core hclk clk_smp}
 # first stage of every ofp_sync and ofp_reset_sync, with or without the mapper's suffix and escapes
 set sync_first_stage_patterns {{*.meta} {*.meta$*} {*.meta\[*} {*.meta\\\[*}}
