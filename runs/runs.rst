@@ -16,4 +16,8 @@ run                         commit   lanes  stage     WNS (ns)  TNS (ns)  hold  
 2026-12-23-routed           d68c415  3      signoff   -0.242    -0.70     +0.06  0         246  56,513 synth
 2026-12-23-reroute          10dfb12  3      signoff   -0.295    -0.67     +0.07  0         0    56,513 synth
 2026-12-23-capscale         18ce855  3      signoff   -0.289    -0.44     +0.07  0         0    56,513 synth
+2026-12-23-clock            037dace  3      grt       -0.982              +0.04  0              56,513 synth
+2026-12-23-slew             a36ed11  3      eco       -0.474              -0.01  0              56,513 synth
+2026-12-23-closure r1       1a4b58c  3      signoff   +0.263    0.00      +0.02  0         211  56,570 synth
+2026-12-23-closure r2       361c73f  3      signoff   +0.241    0.00      +0.09  0         0    56,570 synth
 ==========================  =======  =====  ========  ========  ========  =====  ========  ===  ==============
