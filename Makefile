@@ -107,7 +107,8 @@ finish: route
 eco: finish
 	$(STAGE) 6_final -out $(BUILD)/final.odb $(BUILD)/final.def \
 		-in $(BUILD)/6_1_fill.odb $(BUILD)/6_1_fill.spef $(FLOW_LIB) constraints flow/grade/grade.tcl flow/lib/place.tcl \
-		flow/lib/cts.tcl flow/lib/route.tcl flow/lib/eco.tcl flow/ofp/clock_rc.tcl flow/ofp/eco.tcl -- $(OPENROAD) flow/ofp/eco.tcl
+		flow/lib/cts.tcl flow/lib/route.tcl flow/lib/eco.tcl flow/ofp/clock_rc.tcl flow/ofp/eco_probe.tcl flow/ofp/eco.tcl \
+		-- $(OPENROAD) flow/ofp/eco.tcl
 
 gds: eco
 	$(STAGE) gds -out $(BUILD)/final.gds -in $(BUILD)/final.def scripts/stream_gds.py \

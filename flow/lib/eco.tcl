@@ -261,3 +261,97 @@ proc delay_early_port_registers {port limit master} {
         $port $mean $added $late $limit]
     return $added
 }
+
+# Nets with loads whose driver the loaded parasitics leave unannotated, in whole or in part, read
+# from report_parasitic_annotation, which lists the unannotated drivers and then the partially
+# unannotated ones, each list after its count line.
+proc unannotated_nets {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set counts {}
+    set names {}
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers} $name -> count]} {
+            lappend counts $count
+            continue
+        }
+        if {![llength $counts]} {
+            error "unparsed line ahead of the annotation counts: $line"
+        }
+        set term [$block findITerm $name]
+        if {$term eq "NULL"} {
+            set term [$block findBTerm $name]
+        }
+        if {$term eq "NULL"} {
+            error "unparsed line in the annotation report: $line"
+        }
+        set net [$term getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend names [$net getName]
+        }
+    }
+    if {[llength $counts] != 2} {
+        error "the annotation report holds [llength $counts] of its two count lines"
+    }
+    return [lsort -unique $names]
+}
+
+# pins that a report of report_check_types -violators marks VIOLATED
+proc violating_pins {path} {
+    set pins {}
+    foreach line [split [read_text $path] \n] {
+        if {[string first VIOLATED $line] < 0} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            error "unparsed line in $path: $line"
+        }
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
+# Saves the routed database as name.odb and runs flow/ofp/eco_probe.tcl on it in a session of its
+# own. Returns the nets without full parasitics and the pins over a limit.
+proc probe_routed_database {name} {
+    write_db $::build_dir/$name.odb
+    set result $::build_dir/$name.nets
+    file delete -force $result
+    set ::env(ECO_PROBE) $name
+    set ::env(BUILD_DIR) $::build_dir
+    set log [flow_report $name log]
+    if {[catch {exec openroad -no_init -exit $::flow_root/flow/ofp/eco_probe.tcl > $log 2>@1} message]} {
+        error "the extraction probe failed ($message), see $log"
+    }
+    flow_require $result
+    set opens {}
+    set pins {}
+    set ended 0
+    foreach line [split [read_text $result] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line kind value count
+        switch -- $kind {
+            open {lappend opens $value}
+            limit {lappend pins $value}
+            end {
+                if {$value != [llength $opens] || $count != [llength $pins]} {
+                    error "$result counts $value and $count but lists [llength $opens] and [llength $pins]"
+                }
+                set ended 1
+            }
+            default {error "unparsed line in $result: $line"}
+        }
+    }
+    if {!$ended} {
+        error "$result has no end line"
+    }
+    return [list $opens $pins]
+}

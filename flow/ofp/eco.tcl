@@ -75,29 +75,8 @@ proc repair_changes {before timing} {
     puts "[llength $changed] nets changed, [destroy_net_wires $changed] of them lose their wires"
 }
 
-# wire length of every net with a non-default rule
-proc clock_wire_lengths {} {
-    set lengths [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-            dict set lengths [$net getName] [[$net getWire] getLength]
-        }
-    }
-    return $lengths
-}
-
-# nets with a non-default rule whose wire the detailed router changed without taking it off
-proc redrawn_clock_nets {lengths} {
-    set redrawn {}
-    dict for {name length} [clock_wire_lengths] {
-        if {[dict exists $lengths $name] && [dict get $lengths $name] != $length} {
-            lappend redrawn [[ord::get_db_block] findNet $name]
-        }
-    }
-    return $redrawn
-}
-
-set redraw_rounds 2
+# rounds of extraction probe and mending after the ECO's route
+set probe_rounds 3
 # The func SDC holds scan_en and scan_mode at 0, and the resizer leaves a constant net alone, so
 # both are freed while it repairs. The place stage freed scan_en alone, which left the 46 loads of
 # scan_mode on one net of 2.0 ns slew (run 2026-12-23-closure).
@@ -169,19 +148,40 @@ if {$misses} {
     global_route -end_incremental
     route_detailed 6_2_eco $diode_master $antenna_rounds $end_iteration
 
-    # clock nets redrawn in part
+    # nets redrawn in part and slew on the extracted wires
     # Around the changed nets the detailed router redraws parts of unchanged double-width clock nets,
-    # and extraction then leaves some of their loads unjoined (118 partially annotated drivers in run
-    # 2026-12-23-closure). Each such net loses its wire and is routed again whole.
-    for {set round 0} {$round < $redraw_rounds} {incr round} {
-        set redrawn [redrawn_clock_nets $clock_lengths]
-        puts "[llength $redrawn] clock nets redrawn in part, round $round"
-        if {![llength $redrawn]} {
+    # and in run 2026-12-23-closure r1 extraction left 118 of them with loads unjoined. Comparing
+    # wire lengths flagged every one of the 1,180 ruled nets (run r2), since the router writes back
+    # the wires of nets that it did not change as well. The routed database is therefore extracted
+    # in a session of its own: each net whose loads the extraction does not reach loses its wire and
+    # is routed again, and pins over their limit on the extracted wires are repaired on that
+    # extraction, without margin, and the changed nets routed again.
+    set probe_name 6_2_eco_probe
+    for {set round 0} {$round < $probe_rounds} {incr round} {
+        lassign [probe_routed_database $probe_name] opens pins
+        puts "FIGURE eco_probe_round_$round [llength $opens] nets without full parasitics, [llength $pins] pins over a limit"
+        if {(![llength $opens] && ![llength $pins]) || $round == $probe_rounds - 1} {
             break
         }
-        destroy_net_wires $redrawn
+        if {[llength $pins]} {
+            flow_read_spef $build_dir/$probe_name.spef
+            set before [net_pins]
+            global_route -start_incremental
+            set margins [list $slew_margin $cap_margin]
+            set slew_margin 0
+            set cap_margin 0
+            repair_changes $before 0
+            estimate_parasitics -placement
+            repair_changes $before 0
+            lassign $margins slew_margin cap_margin
+            global_route -end_incremental
+        }
+        set open_nets [lmap name $opens {
+            set net [[ord::get_db_block] findNet $name]
+            expr {$net eq "NULL" ? [continue] : $net}
+        }]
+        puts "[destroy_net_wires $open_nets] nets without full parasitics lose their wires"
         route_detailed 6_2_eco $diode_master $antenna_rounds $end_iteration
-        set clock_lengths [clock_wire_lengths]
     }
     filler_placement $fill_cells
     check_placement -verbose
