@@ -117,6 +117,8 @@ gds: eco
 # hand-off views
 HANDOFF := $(BUILD)/handoff
 SIGNOFF_DIR ?= $(BUILD)/signoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the sign-off run of make signoff
+SIGNOFF_FLAGS ?=
 VIEWS := flow/ofp/views.tcl
 HANDOFF_CORNERS := slow fast typ
 HANDOFF_MODES := func shift
@@ -184,7 +186,7 @@ analyses:
 signoff: gds check_power_feeds
 	@status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run signoff/ofp.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log; \
+	signoff run signoff/ofp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log; \
 	tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	scripts/scan_shift.sh $(BUILD)/final.odb || status=1; \
 	scripts/scan_shift.sh --capture $(BUILD)/final.odb || status=1; \

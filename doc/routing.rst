@@ -303,8 +303,23 @@ clk_core arrivals is over 0.45 ns, it removes the fill and works in this order.
    incremental router keeps for unchanged nets do not reach every pin
    (RSZ-0074).
 7. global_route -end_incremental routes the changed nets, and the detailed
-   router with up to three rounds of antenna repair follows. The rows are
-   filled again.
+   router with up to three rounds of antenna repair follows.
+8. The routed database is saved and extracted in an OpenROAD session of its
+   own (flow/ofp/eco_probe.tcl), which lists the nets with loads whose
+   drivers the extraction leaves without parasitics in whole or in part, and
+   the pins over a slew or capacitance limit on the extracted wires. Around
+   the changed nets the detailed router redraws parts of unchanged
+   double-width clock nets, and in run 2026-12-23-closure r1 it left 118 of
+   them in two pieces without a marker. Each listed net loses its wire. The
+   pins over a limit are repaired on that extraction with no margin (steps 4
+   to 6 without timing repair), between global_route -start_incremental and
+   -end_incremental, and the detailed router runs again. At most three probes
+   run, and the log gives the counts of each (FIGURE eco_probe_round_N). A
+   comparison of wire lengths cannot serve, because the router writes back
+   the wires of every ruled net, changed or not: in run r2 it flagged all
+   1,180, and routing the clock tree again raised the clk_core skew to
+   0.701 ns.
+9. The rows are filled again.
 
 The clock procedures do not re-estimate the nets that they change here. A
 single net's estimate crashes without placement estimates
