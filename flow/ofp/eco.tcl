@@ -116,7 +116,6 @@ if {$late - $early > $skew_target} {
 }
 if {$misses} {
     set before [net_pins]
-    set clock_lengths [clock_wire_lengths]
     remove_fillers
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
