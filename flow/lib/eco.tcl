@@ -355,3 +355,29 @@ proc probe_routed_database {name} {
     }
     return [list $opens $pins]
 }
+
+# SRAM clock pins that come more than limit ahead of the latest sink of the clock get a buffer ahead
+# of their own clock buffer, up to the given number, which brings them toward the registers. The tree
+# is balanced on placement estimates, and the routed arrivals can put a macro's clock ahead of every
+# register.
+proc delay_early_macro_clocks {port limit master stages} {
+    set tree [clock_tree_nets $port]
+    set sinks [subtree_sinks $tree [lindex [dict keys $tree] 0]]
+    set late [tcl::mathfunc::max {*}[lmap iterm $sinks {pin_arrival $iterm}]]
+    set added 0
+    foreach iterm $sinks {
+        set macro [$iterm getInst]
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set before [pin_arrival $iterm]
+        for {set stage 0} {$stage < $stages && $late - [pin_arrival $iterm] > $limit} {incr stage} {
+            set input [stage_input [[net_driver [$iterm getNet]] getInst]]
+            insert_clock_stage $input [[ord::get_db] findMaster $master] [format "clkmacro_%d" [incr ::clock_macro_index]]
+            incr added
+        }
+        puts [format "%s: clock at %.3f ns, %d stages, then %.3f ns, latest sink %.3f ns" \
+            [$macro getName] $before $stage [pin_arrival $iterm] $late]
+    }
+    return $added
+}

@@ -34,6 +34,10 @@ set skew_target 0.45
 # the slow corner) on their clock; the clocks check allows 0.6 ns
 set port_register_limit 0.5
 set port_register_master sg13g2_buf_2
+# SRAM clock pins more than this ahead of the latest clk_core sink get up to two sg13g2_buf_2 stages
+# ahead of their clock buffer; the clock report allows 0.6 ns of skew
+set macro_clock_limit 0.5
+set macro_clock_stages 2
 # clock stage spreading, as in the clock stage
 set gcell_um 7.2
 set spread_reach 3
@@ -132,6 +136,8 @@ if {$misses} {
     puts "[split_slow_clock_leaves {clk_core hclk clk_smp} $clock_leaf_slew $clock_leaf_span sg13g2_buf_4] buffers put in on spread clock leaf nets"
     set clock_port_index [highest_index clkport]
     puts "[delay_early_port_registers hclk $port_register_limit $port_register_master] buffers put in ahead of early hclk port registers"
+    set clock_macro_index [highest_index clkmacro]
+    puts "[delay_early_macro_clocks clk_core $macro_clock_limit $port_register_master $macro_clock_stages] stages put in ahead of early SRAM clocks"
 
     repair_changes $before 1
 
