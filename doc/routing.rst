@@ -282,7 +282,11 @@ clk_core arrivals is over 0.45 ns, it removes the fill and works in this order.
    sinks. An hclk port register whose clock comes more than 0.5 ns ahead of
    the mean arrival over every hclk sink gets a sg13g2_buf_2 on its clock.
    With the clock stage's leaf clusters and hclk balancing, neither is
-   expected to act.
+   expected to act. Each SRAM clock pin that comes more than 0.5 ns ahead of
+   the latest clk_core sink gets up to two sg13g2_buf_2 stages ahead of its
+   own clock buffer. The tree is balanced on placement estimates, and on the
+   extracted wires of run 2026-12-24-release the clock of u_twd_buf came
+   0.12 ns ahead of every register, which put the skew at 0.656 ns.
 4. repair_design with margins of 25% for slew and 20% for capacitance
    (scan_en freed), repair_timing for setup with a margin of 0.05 ns and for
    hold with 0.1 ns, and a delay cell (sg13g2_dlygate4sd3_1) ahead of each
