@@ -26,6 +26,7 @@ chapter             contents
 `Routing`_          clock tree, routing, fill and GDS
 `Power`_            power grid, feed points and static IR drop
 `Hand-off`_         the views delivered with the block
+`Release`_          release 1.0: what is signed off, what is open, the views
 ==================  ==========================================================
 
 .. _Specification: specification.html
@@ -42,3 +43,4 @@ chapter             contents
 .. _Routing: routing.html
 .. _Power: power.html
 .. _Hand-off: handoff.html
+.. _Release: release.html

@@ -7,10 +7,9 @@ northeast notch of its bounding box belongs to the chip's front-end
 deserializer and trigger block. The hand-off views are listed in the Hand-off
 views chapter, and the long-life grade applies to every timing figure.
 
-The figures in this chapter come from the final database of run
-2026-12-23-capscale (flow of commit 18ce855, RTL of the freeze commit
-ae96010), whose hand-off views were written again with the views script of
-this chapter's commit. They will be replaced by those of the release run.
+The figures in this chapter come from the final database and the sign-off
+of run 2026-12-24-release (release commit 39ce6cf, RTL of the freeze commit
+7608132), whose views are those of release 1.0 (doc/release.rst).
 
 Outline
 -------
@@ -126,16 +125,15 @@ on the way from the pads to the cells.
 =============================  ===================  ===============  ======================
 level                          share of 1.20 V      limit            measured
 =============================  ===================  ===============  ======================
-ofp, feed points to cells      3%                   36 mV            VDD 1.33 mV (0.111%),
-                                                                     VSS 0.81 mV (0.068%)
+ofp, feed points to cells      3%                   36 mV            VDD 1.43 mV (0.119%),
+                                                                     VSS 0.94 mV (0.078%)
 chip, pads to feed points      2%                   24 mV            the chip's
 total per rail                 5%                   60 mV
 =============================  ===================  ===============  ======================
 
 The block's drop is sign-off's static IR check at the power of the workload,
-35.26 mW at typ_1p20V_25C (clock tree 15.55 mW, SRAMs 2.58 mW, leakage
-0.02 mW), from ``signoff run signoff/ofp.toml --only power,ir`` on this
-build. The chip must hold its own grid to 24 mV at the feed points at this
+35.66 mW at typ_1p20V_25C (clock tree 15.96 mW, SRAMs 2.58 mW, leakage
+0.02 mW), from the sign-off of the release run. The chip must hold its own grid to 24 mV at the feed points at this
 power.
 
 Clocks
@@ -162,14 +160,14 @@ of each corner's Liberty model, with the corner's derates (early 0.95, late
 ========  ===================  ===================  ===================
 clock     slow min / max (ns)  typ min / max (ns)   fast min / max (ns)
 ========  ===================  ===================  ===================
-clk_core  1.331 / 2.183        0.879 / 1.333        0.608 / 0.951
-hclk      0.282 / 1.510        0.200 / 0.946        0.146 / 0.673
-clk_smp   0.288 / 1.273        0.195 / 0.769        0.139 / 0.528
+clk_core  1.344 / 2.238        0.895 / 1.382        0.623 / 0.972
+hclk      0.904 / 1.335        0.599 / 0.823        0.413 / 0.581
+clk_smp   0.288 / 1.379        0.195 / 0.829        0.142 / 0.576
 ========  ===================  ===================  ===================
 
 scripts/clock_report.tcl gives the same tree at the slow corner from the port
-net onward: clk_core reaches its 5,157 registers between 1.715 and 2.222 ns
-and its ten SRAM clock pins between 1.665 and 1.825 ns, a skew of 0.557 ns.
+net onward: clk_core reaches its 5,191 registers between 1.687 and 2.284 ns
+and its ten SRAM clock pins between 1.730 and 1.878 ns, a skew of 0.597 ns.
 
 Port budgets
 ------------
@@ -300,26 +298,24 @@ the kit's Liberty and sets the derates of grade.tcl.
 Sign-off status
 ---------------
 
-The block is not signed off. The full sign-off of run 2026-12-23-capscale
-(``signoff run signoff/ofp.toml --record``, runs/2026-12-23-capscale.rst)
-ended SIGNOFF OPEN, with 26 checks passed and three open. On this build,
-``signoff run --only power,ir`` and ``signoff run --only rebuilt`` were run
-again. Everything else was not.
+The block is not signed off. ``make signoff`` of the release run ended
+SIGNOFF OPEN with 29 checks passed and electrical open (doc/release.rst).
 
 ================================  ======================================================
 item                              result
 ================================  ======================================================
-routing, LVS, DRC, antennas,      passed (run 2026-12-23-capscale)
+routing, LVS, DRC, antennas,      passed
 parasitics
-power, ir                         passed, 35.26 mW and 0.111% (this build)
+power, ir                         passed, 35.66 mW and 0.119%
 rebuilt                           passed, committed LEF and Liberty equal the build
-setup, func, slow                 open, -0.289 ns on 2 endpoints (u_fft_addr.cycle to
-                                  u_bfp.inv_pending)
-hold, every mode and corner       passed, +0.066 ns
-transition                        open, 68 pins over at slow, 7 at typical, 9 at fast
-hclk port skew                    open, 0.620 ns against 0.6 ns on one register
-clock pin slew at typical         open, 155.7 ps against 150 ps on 4 pins
-clock routing rule                985 exception shapes (scripts/clock_route_report.tcl)
+setup and hold, every mode and    passed, +0.197 ns and +0.095 ns
+corner
+clocks                            passed
+transition                        open, place33776/A 0.728 ns at slow, none at typical
+                                  and fast
+clk_core skew (own report)        passed, 0.597 ns
+clock routing rule                open, 1,321 exception shapes
+                                  (scripts/clock_route_report.tcl)
 DRC of density                    not checked, the block has no density fill
 ================================  ======================================================
 

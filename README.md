@@ -9,45 +9,44 @@ the chip's front-end block. It is qualified for 15 years of unattended
 operation, so its sign-off carries an 8% aging derate, tightened transition
 limits and a clock-routing rule.
 
-<img src="runs/2026-12-23-closure.png" alt="routed layout" width="480">
+<img src="runs/2026-12-24-release.png" alt="routed layout" width="480">
 
-The picture is the final database of run 2026-12-23-closure r2
-(runs/2026-12-23-closure.rst). The design is **not signed off**: slew on
-eight SRAM inputs, the clock routing report and the clk_core skew of the own
-clock report stay open. RTL freeze is declared on commit 7608132 (three
-lanes), which changes the peak detector and the scan_mode input of the first
-freeze commit ae96010 (doc/specification.rst, RTL change after freeze). The
-outline is frozen in flow/ofp/outline_frozen.tcl. Release 1.0 has not been
-made.
+The picture is the final database of release 1.0, run 2026-12-24-release
+(runs/2026-12-24-release.rst). Sign-off ended **SIGNOFF OPEN**, so the
+design is **not signed off**: slew on one net in the west column and the
+clock routing report stay open (doc/release.rst). RTL freeze is declared on
+commit 7608132 (three lanes), which changes the peak detector and the
+scan_mode input of the first freeze commit ae96010 (doc/specification.rst,
+RTL change after freeze). The outline is frozen in
+flow/ofp/outline_frozen.tcl.
 
 ## Targets and results
 
-Figures come from run 2026-12-23-closure r2: the flow of commit 361c73f, run
-from a clean clone to the fill stage at commit 8692cc4 and continued with the
-ECO of 361c73f (the commits between change only the ECO stage, so every
-earlier stage was skipped on its content hash), and `signoff run
-signoff/ofp.toml --record` at commit fc1d34b on that build (runs/signoff.csv);
-bench, coverage and mutants from `make test` in CI at commit 5b9e09e.
+Figures come from run 2026-12-24-release: `make signoff
+SIGNOFF_FLAGS=--record` at the release commit 39ce6cf in a clean clone whose
+build was made from an empty folder at 90b7d16 (to the fill stage) and
+016f402 (ECO and views), every later stage skipped on its content hash
+(runs/signoff.csv); bench, coverage and mutants from the same sign-off run.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | event throughput (bench_event_cycles) | at most 11,000 cycles | 10,767 at three lanes | sign-off goals, workload run |
-| setup, every mode, slow corner with 1.134 derate | slack at least 0 | +0.241 ns | sign-off slack |
-| hold, every mode and corner | slack at least 0 | +0.087 ns | sign-off slack |
+| setup, every mode, slow corner with 1.134 derate | slack at least 0 | +0.197 ns | sign-off slack |
+| hold, every mode and corner | slack at least 0 | +0.095 ns | sign-off slack |
 | clock-pin slew at typical, port skew | 150 ps, 0.6 ns | passed | sign-off clocks |
-| clk_core insertion / skew, extracted | 3.0 ns / 0.6 ns | 2.262 ns / 0.701 ns, open | scripts/clock_report.tcl |
-| transition 0.6 ns data, 0.35 ns clock | zero violations | 8 pins over at slow, 2 at typical, 2 at fast, open | sign-off electrical |
-| clock nets above the leaves on Metal4/Metal5 | zero exceptions | 1,628 exception shapes, open | scripts/clock_route_report.tcl |
+| clk_core insertion / skew, extracted | 3.0 ns / 0.6 ns | 2.284 ns / 0.597 ns | scripts/clock_report.tcl |
+| transition 0.6 ns data, 0.35 ns clock | zero violations | 1 pin over at slow (place33776/A, 0.728 ns), none at typical and fast, open | sign-off electrical |
+| clock nets above the leaves on Metal4/Metal5 | zero exceptions | 1,321 exception shapes, open | scripts/clock_route_report.tcl |
 | routing, parasitics | clean | passed | sign-off routing, parasitics |
 | DRC, LVS, antennas | clean | passed | sign-off drc, lvs, antenna |
-| static IR drop | at most 3% per rail | 0.118% VDD, 0.081% VSS at 35.7 mW of workload power | sign-off power, ir |
-| SRAM read path and input hold, slow and fast | slack at least 0 | read setup +0.738 ns at slow, input hold +0.128 ns at fast | scripts/sram_paths.tcl |
-| starting utilization of the L core | 52 +/- 0.5% | 52.09%, outline frozen | scripts/check_floorplan.tcl in CI |
+| static IR drop | at most 3% per rail | 0.119% VDD, 0.078% VSS at 35.66 mW of workload power | sign-off power, ir |
+| SRAM read path and input hold, slow and fast | slack at least 0 | read setup +0.686 ns at slow, input hold +0.138 ns at fast | scripts/sram_paths.tcl |
+| starting utilization of the L core | 52 +/- 0.5% | 52.09%, outline frozen | scripts/check_floorplan.tcl |
 | size | the three-lane netlist, 64,000 cells | 56,570 synthesized cells | sign-off size |
 | RTL line and branch coverage | at least 90% | 98.7% lines, 96.0% branches | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20; five survivors argued in doc/testbench.rst | sign-off mutants |
+| mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20; survivors argued in doc/testbench.rst | sign-off mutants |
 | scan shift and capture with scan_mode | all 8 chains, SRAMs off | passed on the final netlist | scripts/scan_shift.sh |
-| four-state reset | no unknown control output | passed | scripts/reset_4state.sh in CI |
+| four-state reset | no unknown control output | passed | scripts/reset_4state.sh |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, electrical open and in signoff/pending | runs/signoff.csv |
 
 ## State
@@ -62,40 +61,33 @@ Closed:
   bench and on the synthesized and final netlists, proved equal from RTL to
   the final netlist.
 - The flow from synthesis to GDS under make, with content-hash stamps. Setup
-  and hold are met in every mode and corner, and the hclk port skew and the
-  typical clock-pin slew meet the grade (runs/2026-12-23-clock.rst).
-- The flow times with the standard-cell Liberty that sign-off reads, so its
-  figures agree with sign-off's (runs/2026-12-23-libraries.rst).
-- The ECO repairs on the extracted parasitics and routes only the changed
-  nets, then routes again whole each clock net that its detailed route
-  redrew in part (runs/2026-12-23-slew.rst, runs/2026-12-23-closure.rst).
+  and hold are met in every mode and corner, the clock items of sign-off pass,
+  and the clk_core skew is within 0.6 ns on the extracted wires.
+- The ECO repairs on the extracted parasitics, routes only the changed nets,
+  delays early SRAM clocks, and mends the nets that an extraction of its own
+  route finds unjoined or over a limit (doc/routing.rst).
 - Hand-off views: GDS, LEF abstract of the L, Liberty per corner with the
   grade's derates and limits, SPEF per extraction corner, netlists, flat SDC
   per mode, pin order and the grade scripts; the LEF and Liberty models are
   committed under views/ and pass sign-off's rebuilt check
-  (doc/handoff.rst, doc/integration.rst).
+  (doc/handoff.rst, doc/integration.rst, doc/release.rst).
 
 Open:
 
-- Slew on eight SRAM data and address inputs at the far end of the west
-  column's repair-buffer chains (worst 0.856 ns against the pin's 0.595 ns).
-- The clock routing report counts 1,628 exception shapes, Metal2 and Metal3
-  jogs between a pin and its Metal4 landing. Moving the clock stages clear of
-  the strap via columns did not lower them; a Metal4 reservation at the clock
-  pins underflowed the global router (runs/2026-12-23-clock.rst).
-- clk_core skew reads 0.701 ns on extracted wires after the ECO routed 1,180
-  clock nets again whole; the clock stage's estimate was 0.494 ns.
-- The place, clock and global-route stages now free scan_mode for the resizer
-  (commit 5b9e09e); that change has not yet run, and a `make signoff` from a
-  clean checkout of the current commit has not been made.
+- Slew on place33776/A, 0.728 ns at the slow corner: a 453 um net in the
+  west column whose route carries about four times its span of wire around
+  the SRAMs, which repair_design on the extraction did not change.
+- The clock routing report counts 1,321 exception shapes, Metal2 and Metal3
+  jogs between a pin and its Metal4 landing. Three attempts missed: a Metal4
+  reservation at the clock pins, clearance of the clock stages from the strap
+  columns, and a cut of Metal4 capacity at the clock pins
+  (runs/2026-12-24-release.rst).
 - The lane carry tree was not split: a carry-save version was bit-exact but
   placed worse and over the utilization target, and the setup met without it.
 - Five mutants survive with hand-written arguments (doc/testbench.rst).
 - Template B reads up to 0.4% low at high amplitude (doc/model.rst).
 - The Liberty models shift input constraints rise and fall alike and give late
   output delays only; no chip tool has read the views.
-- The analyses excerpts of the hand-off (make analyses) were not made on
-  this database.
 
 ## Building and testing
 
@@ -124,7 +116,7 @@ the capture cycles with scan_mode at 1.
 | `make early` | `signoff run signoff/ofp.toml --early build/ofp/3_place.odb` |
 | `make test` | model tests, reset simulation, bench, coverage and mutants |
 | `make scan_capture` | capture cycles with scan_mode at 1, in which the SRAM enables must stay off |
-| `make signoff` | everything to GDS, the views, the full sign-off run, the own checks and the SRAM path report at slow and fast; fails unless all pass and sign-off says PASS |
+| `make signoff` | everything to GDS, the views, the full sign-off run, the own checks and the SRAM path report at slow and fast; fails unless all pass and sign-off says PASS; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
 Each stage keeps a content-hash stamp and reruns only when its inputs change.
 `build/` may be a link to a cache folder; everything rebuilds from the
