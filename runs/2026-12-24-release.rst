@@ -171,7 +171,7 @@ and scripts/check_floorplan.tcl (52.09% starting utilization) pass, the SRAM
 read setup is +0.686 ns at slow and the SRAM input hold +0.138 ns at fast.
 scripts/clock_report.tcl reads 2.284 ns of clk_core insertion and 0.597 ns of
 skew, within 0.6 ns. scripts/clock_route_report.tcl counts 1,321 exception
-shapes and fails, so ``make signoff`` exits with 1. ``make analyses`` on this build wrote the excerpts in
+shapes and fails, so ``make signoff`` fails (76 minutes in all). ``make analyses`` on this build wrote the excerpts in
 runs/2026-12-24-release/: clock routing, skew and insertion, power and IR of
 the sign-off run, SRAM paths at slow and fast, the best-lag loop (+2.030 ns)
 and the butterfly paths at the slow corner with the aging derate (read to
