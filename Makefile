@@ -19,7 +19,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export STAGE_DIR := $(abspath $(BUILD))
 export NETLIST
 
-.PHONY: kit synth outline floorplan scan pdn place check early test scan_shift scan_capture cts grt route finish eco gds \
+.PHONY: kit synth outline floorplan scan pdn place check early test scan_shift scan_capture cts clock_route grt route finish eco gds \
 	power_feeds check_power_feeds signoff
 
 kit:
@@ -87,15 +87,21 @@ cts: place
 		-in $(BUILD)/3_place.odb $(FLOW_LIB) constraints flow/grade/grade.tcl flow/lib/place.tcl flow/lib/cts.tcl flow/ofp/clock_rc.tcl flow/ofp/clock.tcl \
 		-forbid $(UNMATCHED) -- $(OPENROAD) flow/ofp/clock.tcl
 
-grt: cts
+# the ruled clock nets routed alone, ahead of the signals
+clock_route: cts
+	$(STAGE) 5_0_clock -out $(BUILD)/5_0_clock.odb $(BUILD)/5_0_clock.spef \
+		-in $(BUILD)/4_cts.odb $(FLOW_LIB) constraints flow/grade/grade.tcl flow/lib/cts.tcl flow/lib/route.tcl flow/ofp/clock_route.tcl \
+		-- $(OPENROAD) flow/ofp/clock_route.tcl
+
+grt: clock_route
 	$(STAGE) 5_1_grt -out $(BUILD)/5_1_grt.odb \
-		-in $(BUILD)/4_cts.odb $(FLOW_LIB) constraints flow/grade/grade.tcl flow/lib/cts.tcl flow/lib/route.tcl flow/ofp/global_route.tcl \
+		-in $(BUILD)/5_0_clock.odb $(BUILD)/5_0_clock.spef $(FLOW_LIB) constraints flow/grade/grade.tcl flow/lib/cts.tcl flow/lib/route.tcl flow/ofp/global_route.tcl \
 		-- $(OPENROAD) flow/ofp/global_route.tcl
 
 # DROUTE_END_ITER caps the detailed router's passes for a trial run
 route: grt
 	$(STAGE) 5_2_route -out $(BUILD)/5_2_route.odb \
-		-in $(BUILD)/5_1_grt.odb $(FLOW_LIB) flow/lib/route.tcl flow/ofp/route.tcl -var DROUTE_END_ITER=$(DROUTE_END_ITER) \
+		-in $(BUILD)/5_1_grt.odb $(FLOW_LIB) flow/grade/grade.tcl flow/lib/route.tcl flow/ofp/route.tcl -var DROUTE_END_ITER=$(DROUTE_END_ITER) \
 		-- env DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/ofp/route.tcl
 
 finish: route

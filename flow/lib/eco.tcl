@@ -55,12 +55,6 @@ proc lock_unchanged_cells {before} {
     return $locked
 }
 
-proc unlock_cells {insts} {
-    foreach inst $insts {
-        $inst setPlacementStatus PLACED
-    }
-}
-
 # Tie cells that global placement carried away from their one load are put back on its pin, for
 # legalization to place beside it. A long tie net breaks the tighter fast-corner slew limit at SRAM
 # BIST inputs.

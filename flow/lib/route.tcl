@@ -100,8 +100,8 @@ proc route_global {stage layer_adjustments iterations {congested_db ""}} {
 # Repair on parasitics of the global route, which see the detours around the macros that the
 # placement estimate misses. The resizer routes the nets that it changes incrementally, and the cells
 # that legalization moves are routed again after it. scan_en is freed for the electrical repair.
-proc repair_on_global_route {stage test_ports slew_margin cap_margin setup_margin hold_margin passes} {
-    estimate_parasitics -global_routing
+proc repair_on_global_route {stage test_ports slew_margin cap_margin setup_margin hold_margin passes {routed_spef ""}} {
+    estimate_global_route_parasitics $routed_spef
     report_corner_slack [flow_report $stage timing_before_repair]
     unset_case_analysis [get_ports $test_ports]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -113,6 +113,15 @@ proc repair_on_global_route {stage test_ports slew_margin cap_margin setup_margi
     global_route -end_incremental
     check_placement -verbose
     global_connect
+}
+
+# Parasitics of the global route, and of the nets routed ahead of it from their extraction, since
+# the global router gives a net that it did not route no wire.
+proc estimate_global_route_parasitics {routed_spef} {
+    estimate_parasitics -global_routing
+    if {$routed_spef ne ""} {
+        flow_read_spef $routed_spef
+    }
 }
 
 # antenna diodes on the global route
@@ -150,4 +159,228 @@ proc destroy_signal_wires {} {
         }
     }
     return $count
+}
+
+# Held wires
+# The detailed router draws again any routed net near the nets that it routes, and wire type FIXED
+# and dont_touch do not stop it (doc/routing.rst). A held net is made special for the time of a
+# route, with its shapes copied as special wiring, which the router keeps as it finds it; the net's
+# own wire is detached meanwhile and attached again afterwards, so its junctions and pin connections
+# are those of the first route. Shapes on the layers named in margins are widened by the margin on
+# every side, so that the router keeps other nets at the spacing of the held net's non-default rule.
+proc hold_net_wires {nets margins} {
+    set held {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set point [$path_shape cget -point]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                    continue
+                }
+                set layer [$shape getTechLayer]
+                set margin 0
+                if {[dict exists $margins [$layer getName]]} {
+                    set margin [dict get $margins [$layer getName]]
+                }
+                odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                    [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}] NONE
+            }
+        }
+        $wire detach
+        lappend held [list $net $wire $swire [take_guides $net]]
+        $net setSpecial
+    }
+    return $held
+}
+
+# The router stops on the global-route guides of a special net (DRT-0218), so a held net's guides
+# are taken off and put back with its wire.
+proc take_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    return $guides
+}
+
+proc put_back_guides {net guides} {
+    foreach entry $guides {
+        lassign $entry layer via_layer x0 y0 x1 y1 congested jumper connected
+        set box [odb::Rect]
+        $box init $x0 $y0 $x1 $y1
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $connected
+    }
+}
+
+# A net without a wire made special for the time of a route, which the router then leaves alone.
+proc hold_unrouted_nets {nets} {
+    set held {}
+    foreach net $nets {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            error "[$net getName] has a wire, hold it with hold_net_wires"
+        }
+        lappend held [list $net NULL NULL [take_guides $net]]
+        $net setSpecial
+    }
+    return $held
+}
+
+proc release_net_wires {held} {
+    foreach item $held {
+        lassign $item net wire swire guides
+        if {$swire ne "NULL"} {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        put_back_guides $net $guides
+        if {$wire ne "NULL"} {
+            if {[$net getWire] ne "NULL"} {
+                error "[$net getName] was routed while it was held"
+            }
+            $wire attach $net
+        }
+    }
+    return [llength $held]
+}
+
+# the spacing of a non-default rule above each layer's own, in database units
+proc rule_spacing_margins {rule_name layers} {
+    set tech [ord::get_db_tech]
+    set rule [[ord::get_db_block] findNonDefaultRule $rule_name]
+    if {$rule eq "NULL"} {
+        error "no non-default rule $rule_name"
+    }
+    set margins {}
+    foreach name $layers {
+        set layer [$tech findLayer $name]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+            error "rule $rule_name has no $name entry"
+        }
+        dict set margins $name [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+    }
+    return $margins
+}
+
+# the shapes of a net's wire, sorted, to tell whether a route drew it again
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    set shapes {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+                [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+# a net's pins and wire, to tell whether a stage changed either
+proc net_state {net} {
+    return [list [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] \
+        [wire_signature $net]]
+}
+
+# nets that carry a non-default rule, and the signal and clock nets that are not among the given ones
+proc ruled_nets {rule_name} {
+    set ruled {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $rule_name} {
+            lappend ruled $net
+        }
+    }
+    return $ruled
+}
+
+proc other_nets {nets} {
+    set skip [dict create]
+    foreach net $nets {
+        dict set skip $net 1
+    }
+    set others {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [dict exists $skip $net] || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        lappend others $net
+    }
+    return $others
+}
+
+# the placed cells on the given nets, locked; unlock_cells frees them again
+proc lock_net_cells {nets} {
+    set locked [dict create]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                dict set locked $inst 1
+            }
+        }
+    }
+    return [dict keys $locked]
+}
+
+proc unlock_cells {insts} {
+    foreach inst $insts {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Detailed route with the ruled clock nets first. Ruled nets without a wire are routed alone while
+# every other net without one is held unrouted, then the other nets are routed while the ruled
+# nets' wires are held. Returns the number of ruled nets that the first route drew.
+proc route_clock_first {stage rule_name layers diode_master rounds end_iteration} {
+    set margins [rule_spacing_margins $rule_name $layers]
+    set ruled [ruled_nets $rule_name]
+    set unrouted_ruled [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
+    if {[llength $unrouted_ruled]} {
+        set unrouted_others [lmap net [other_nets $ruled] {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
+        set held [concat [hold_net_wires $ruled $margins] [hold_unrouted_nets $unrouted_others]]
+        puts "[llength $unrouted_ruled] ruled clock nets routed first, [llength $held] nets held"
+        route_detailed ${stage}_clock $diode_master $rounds $end_iteration
+        release_net_wires $held
+        set violations [route_violations [flow_report ${stage}_clock drc]]
+        if {$violations > 0} {
+            error "$violations routing violations on the ruled clock nets, see [flow_report ${stage}_clock drc]"
+        }
+    }
+    set held [hold_net_wires $ruled $margins]
+    puts "[llength $held] ruled clock nets held while the other nets are routed"
+    route_detailed $stage $diode_master $rounds $end_iteration
+    release_net_wires $held
+    return [llength $unrouted_ruled]
 }

@@ -124,6 +124,13 @@ puts [format "clk_core sinks from %.3f to %.3f ns" $early $late]
 if {$late - $early > $skew_target} {
     incr misses
 }
+# Ruled clock nets keep their wires: the routes below hold them (route_clock_first), and a ruled net
+# that the ECO changes loses its wire and is routed first, alone.
+set clock_signatures [dict create]
+foreach net [ruled_nets clock_double] {
+    dict set clock_signatures [$net getName] [wire_signature $net]
+}
+set clock_nets_drawn 0
 if {$misses} {
     set before [net_pins]
     remove_fillers
@@ -157,7 +164,7 @@ if {$misses} {
 
     # route
     global_route -end_incremental
-    route_detailed 6_2_eco $diode_master $antenna_rounds $end_iteration
+    incr clock_nets_drawn [route_clock_first 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]
 
     # nets redrawn in part and slew on the extracted wires
     # Around the changed nets the detailed router redraws parts of unchanged double-width clock nets,
@@ -200,7 +207,7 @@ if {$misses} {
             break
         }
         puts "[destroy_net_wires $open_nets] nets without full parasitics lose their wires"
-        route_detailed 6_2_eco $diode_master $antenna_rounds $end_iteration
+        incr clock_nets_drawn [route_clock_first 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]
     }
     filler_placement $fill_cells
     check_placement -verbose
@@ -210,6 +217,19 @@ if {$misses} {
     if {$violations > 0} {
         error "$violations routing violations after the ECO, see [flow_report 6_2_eco drc]"
     }
+}
+
+set clock_nets_changed 0
+dict for {name signature} $clock_signatures {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [wire_signature $net] ne $signature} {
+        incr clock_nets_changed
+    }
+}
+puts "FIGURE eco_clock_nets_drawn $clock_nets_drawn"
+puts "FIGURE eco_clock_nets_changed $clock_nets_changed"
+if {$clock_nets_changed > $clock_nets_drawn} {
+    error "$clock_nets_changed ruled clock nets changed their wires, and the ECO drew only $clock_nets_drawn of them"
 }
 
 # final views

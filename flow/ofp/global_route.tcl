@@ -17,35 +17,44 @@ set setup_margin 0.0
 set hold_margin 0.05
 set repair_passes 10
 
-flow_load 4_cts {slow fast}
+flow_load 5_0_clock {slow fast}
 set ::clock_tree_built 1
 flow_read_sdc $sdc_func func $signoff_corner(slow) slow
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# clock rule
-# The rule is put on only now, because repair_timing on nets with a rule stops with ODB-0445.
-create_clock_rule clock_double $::grade(clock_layers) $::grade(clock_width_factor) $::grade(clock_spacing_factor)
-set upper [clock_upper_nets {clk_core hclk clk_smp}]
-assign_clock_rule clock_double $upper
-puts "clock_double on [llength $upper] clock nets"
-
-# SRAM pin diodes
-set diodes [protect_macro_pins $diode_master]
-puts "$diodes diodes beside SRAM pins"
-detailed_placement
-check_placement -verbose
-global_connect
+# The clock stage routed the ruled clock nets (flow/ofp/clock_route.tcl). The cells on them are
+# locked while repair legalizes, so that their pins stay under the wires.
+set ruled [ruled_nets clock_double]
+set signatures [dict create]
+foreach net $ruled {
+    dict set signatures $net [net_state $net]
+}
+flow_require $build_dir/5_0_clock.spef
+set locked [lock_net_cells $ruled]
+puts "[llength $locked] cells on [llength $ruled] ruled clock nets locked"
 
 # global route, repair and antennas
 route_global 5_1_grt $layer_adjustments $congestion_iterations $build_dir/5_1_grt_congested.odb
-repair_on_global_route 5_1_grt $test_ports $slew_margin $cap_margin $setup_margin $hold_margin $repair_passes
+repair_on_global_route 5_1_grt $test_ports $slew_margin $cap_margin $setup_margin $hold_margin $repair_passes \
+    $build_dir/5_0_clock.spef
+# The antenna repair works with a margin below the limit, so the ruled nets, which the clock stage
+# repaired on their routed wires, are held out of it: a diode on one would be a pin that its wire
+# does not reach.
+set held [hold_net_wires $ruled [rule_spacing_margins clock_double $::grade(clock_layers)]]
 route_antennas 5_1_grt $diode_master
+release_net_wires $held
+unlock_cells $locked
+set redrawn [llength [lmap net $ruled {expr {[net_state $net] ne [dict get $signatures $net] ? $net : [continue]}}]]
+puts "FIGURE clock_first_redrawn_grt $redrawn"
+if {$redrawn > 0} {
+    error "$redrawn ruled clock nets changed their pins or wires in the global route stage"
+}
 
 flow_save 5_1_grt
 
 # reports
-estimate_parasitics -global_routing
+estimate_global_route_parasitics $build_dir/5_0_clock.spef
 foreach corner {slow fast} {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
         -fields {slew cap fanout} > [flow_report 5_1_grt timing_max_$corner]
