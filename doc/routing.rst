@@ -1,24 +1,27 @@
 Routing
 =======
 
-The placed database is taken to a routed database and a GDS in six make
+The placed database is taken to a routed database and a GDS in seven make
 targets. Each runs one OpenROAD or KLayout session under scripts/stage.tcl, so
 it is skipped when its inputs are unchanged, and writes its log to
 build/ofp/logs.
 
-==========  ==========================================  ===================================
-target      work                                        output
-==========  ==========================================  ===================================
-cts         clock trees, SRAM clock pins, setup and     build/ofp/4_1_tree.odb,
-            hold repair at both corners                 build/ofp/4_cts.odb
-grt         clock rule, SRAM pin diodes, global         build/ofp/5_1_grt.odb
-            route, repair, antenna repair
-route       detailed route, antenna repair              build/ofp/5_2_route.odb
-finish      filler cells, extracted timing              build/ofp/6_1_fill.odb
-eco         clock leaves, timing and electrical          build/ofp/final.odb, final.def,
-            repair, incremental route, final views      final.v, final.spef
-gds         stream and merge                            build/ofp/final.gds
-==========  ==========================================  ===================================
+===========  ==========================================  ===================================
+target       work                                        output
+===========  ==========================================  ===================================
+cts          clock trees, SRAM clock pins, setup and     build/ofp/4_1_tree.odb,
+             hold repair at both corners                 build/ofp/4_cts.odb
+clock_route  clock rule, SRAM pin diodes, route of the   build/ofp/5_0_clock.odb,
+             ruled clock nets alone, their antennas      5_0_clock.spef
+grt          global route of the other nets, repair,     build/ofp/5_1_grt.odb
+             antenna repair
+route        detailed route of the other nets around     build/ofp/5_2_route.odb
+             the held clock wires, antenna repair
+finish       filler cells, extracted timing              build/ofp/6_1_fill.odb
+eco          clock leaves, timing and electrical         build/ofp/final.odb, final.def,
+             repair, incremental route, final views      final.v, final.spef
+gds          stream and merge                            build/ofp/final.gds
+===========  ==========================================  ===================================
 
 The cts, grt, finish and eco stages load the slow and fast corners together
 (define_corners slow fast). Each corner reads the graded standard-cell Liberty
@@ -148,15 +151,79 @@ Clock routing rule
 
 The rule clock_double gives Metal4 and Metal5 a width of 0.40 um and a
 spacing of 0.42 um, twice the layers' minimum of 0.20 um and 0.21 um. The
-grt stage puts it on every clock net that drives a buffer, an inverter or a
-clock gate, found by tracing from the three clock ports . Clock nets are routed on Metal4 and Metal5 only
-(set_routing_layers -clock), and reach their pins through Metal1 to Metal3
-vias. Leaf nets, from a leaf buffer to its flops, carry no rule.
+clock_route stage puts it on every clock net that drives a buffer, an
+inverter or a clock gate, found by tracing from the three clock ports. These
+ruled nets are routed on Metal4 and Metal5 only, and reach their pins through
+Metal1 to Metal3 vias. Leaf nets, from a leaf buffer to its flops, carry no
+rule.
 
 The rule is put on only after timing repair, because repair_timing stops with
 ODB-0445 on nets that carry a rule. The tree is therefore built with
 -apply_ndr none. scripts/clock_route_report.tcl checks the routed database
 and must report no exception.
+
+Clock nets first
+----------------
+
+The ruled nets are routed in a stage of their own (flow/ofp/clock_route.tcl),
+after the tree and before any signal net, so that no signal competes for the
+tracks over their pins:
+
+1. The global router routes the ruled nets alone, handed to it as database
+   objects (grt::add_net_to_route); set_nets_to_route finds nets by name and
+   silently misses the names with escaped brackets, which left 546 of the
+   1,180 ruled nets unrouted in a trial.
+2. The detailed router draws them with Metal4 and Metal5 as its only routing
+   layers, so that each pin is reached by a straight stack of vias from
+   Metal1. With every layer open and no other net on the field it still ran
+   Metal2 and Metal3 jogs of 2 to 13 um between a pin and its Metal4 landing:
+   934 exception shapes of scripts/clock_route_report.tcl, on 277 of the 728
+   nets above the leaf level (trial on the 4_cts database of run
+   2026-12-24-detour). On Metal4 and Metal5 alone the same trial read no
+   exception, with two spacing faults at the edge of an SRAM.
+   detailed_route -via_access_layer Metal4 changed nothing (940).
+3. Antenna rounds as in the route stage, then, where faults remain, one more
+   detailed route with every signal layer open, which redraws only the nets at
+   the faults.
+4. The database is saved, and the ruled nets are extracted into
+   5_0_clock.spef. The global router of the next stage leaves routed nets
+   alone and gives them no wire, so estimate_parasitics -global_routing would
+   time the clock on pin loads alone; the grt stage reads this extraction on
+   top of its estimate.
+
+Held wires
+----------
+
+The detailed router draws again any routed net near the nets that it routes;
+wire type FIXED and dont_touch do not stop it, and in run 2026-12-24-detour
+the ECO's route drew 287 clock nets again. The grt, route and eco stages
+therefore hold the ruled nets (hold_net_wires in flow/lib/route.tcl) while
+they route other nets:
+
+- the net's wire is detached from it, and its shapes are copied onto the net
+  as special wiring, which the router keeps as it finds it; the shapes on
+  Metal4 and Metal5 are widened by 0.21 um on every side, the rule's spacing
+  above the layer's, so that other nets keep the rule's spacing from them;
+- the net is made special and its global-route guides are taken off, since the
+  router stops on the guides of a special net (DRT-0218);
+- after the route the special wiring goes, the guides and the wire are put
+  back, so the net keeps the junctions and pin connections of its first
+  route, which extraction needs.
+
+The widened shapes are 0.82 um wide, over the 0.39 um at which Metal4 and
+Metal5 ask 0.24 um of spacing for runs of 1 um or more, so other nets keep
+0.45 um from a held clock wire where they run beside it, 0.03 um more than the
+rule asks.
+
+The grt stage locks the cells on the ruled nets while repair legalizes, holds
+the ruled nets through its antenna repair, which works with a margin under the
+limit and could give a clock net a diode that its wire does not reach, and
+fails if a ruled net's pins or wire changed. The route stage routes the other
+nets with the ruled ones held and fails if it drew or changed any. The ECO
+routes a ruled net that it changes first and alone, with every other unrouted
+net held unrouted (hold_unrouted_nets), then the signals with every ruled net
+held (route_clock_first); it prints how many ruled nets it drew and how many
+changed, and fails if more changed than it drew.
 
 Timing repair
 -------------

@@ -360,6 +360,22 @@ proc unlock_cells {insts} {
     }
 }
 
+# Detailed route of the ruled clock nets, with nothing else to route: Metal4 and Metal5 are the only
+# routing layers, so that each pin is reached by a straight stack of vias from Metal1, and faults
+# left there are repaired with every signal layer open, which redraws only the nets at the faults.
+# With every layer open from the start, the router ran Metal2 and Metal3 jogs between the pins and
+# their Metal4 landings even on an empty field (doc/routing.rst, Clock nets first).
+proc route_ruled_alone {stage diode_master rounds end_iteration} {
+    set_routing_layers -signal $::clock_layers -clock $::clock_layers
+    route_detailed $stage $diode_master $rounds $end_iteration
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set faults [route_violations [flow_report $stage drc]]
+    puts "FIGURE ${stage}_faults_upper_layers $faults"
+    if {$faults > 0} {
+        route_detailed $stage $diode_master $rounds $end_iteration
+    }
+}
+
 # Detailed route with the ruled clock nets first. Ruled nets without a wire are routed alone while
 # every other net without one is held unrouted, then the other nets are routed while the ruled
 # nets' wires are held. Returns the number of ruled nets that the first route drew.
@@ -371,7 +387,7 @@ proc route_clock_first {stage rule_name layers diode_master rounds end_iteration
         set unrouted_others [lmap net [other_nets $ruled] {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
         set held [concat [hold_net_wires $ruled $margins] [hold_unrouted_nets $unrouted_others]]
         puts "[llength $unrouted_ruled] ruled clock nets routed first, [llength $held] nets held"
-        route_detailed ${stage}_clock $diode_master $rounds $end_iteration
+        route_ruled_alone ${stage}_clock $diode_master $rounds $end_iteration
         release_net_wires $held
         set violations [route_violations [flow_report ${stage}_clock drc]]
         if {$violations > 0} {

@@ -42,22 +42,12 @@ foreach net $upper {
 }
 global_route -congestion_iterations $congestion_iterations -verbose
 
-# The detailed router draws the ruled nets on Metal4 and Metal5 alone, so that each pin is reached by
-# a straight via stack from Metal1. With Metal2 and Metal3 open to it, and no other net on the field,
-# it still ran 934 Metal2 and Metal3 jogs of 2 to 13 um between a pin and its Metal4 landing (clock
-# route report on 4_cts.odb of release 1.1, routed alone); on Metal4 and Metal5 alone it left none,
-# and two spacing faults at an SRAM edge.
-set_routing_layers -signal $::clock_layers -clock $::clock_layers
-route_detailed 5_0_clock $diode_master $antenna_rounds $end_iteration
-
-# The faults left on Metal4 and Metal5 alone are repaired with every signal layer open, which redraws
-# only the nets at the faults.
-set_routing_layers -signal $::signal_layers -clock $::clock_layers
-set faults [route_violations [flow_report 5_0_clock drc]]
-puts "FIGURE clock_first_faults_upper_layers $faults"
-if {$faults > 0} {
-    route_detailed 5_0_clock $diode_master $antenna_rounds $end_iteration
-}
+# The detailed router draws the ruled nets on Metal4 and Metal5 alone (route_ruled_alone). With Metal2
+# and Metal3 open to it, and no other net on the field, it still ran 934 Metal2 and Metal3 jogs of 2
+# to 13 um between a pin and its Metal4 landing (clock route report on the 4_cts database of run
+# 2026-12-24-detour, routed alone); on Metal4 and Metal5 alone it left none, and two spacing faults
+# at an SRAM edge.
+route_ruled_alone 5_0_clock $diode_master $antenna_rounds $end_iteration
 
 set unrouted [llength [lmap net $upper {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]]
 set routed_others [llength [lmap net [other_nets $upper] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
