@@ -169,10 +169,13 @@ The ruled nets are routed in a stage of their own (flow/ofp/clock_route.tcl),
 after the tree and before any signal net, so that no signal competes for the
 tracks over their pins:
 
-1. The global router routes the ruled nets alone, handed to it as database
-   objects (grt::add_net_to_route); set_nets_to_route finds nets by name and
-   silently misses the names with escaped brackets, which left 546 of the
-   1,180 ruled nets unrouted in a trial.
+1. The global router routes every net, and every net but the ruled ones is
+   then held unrouted (see Held wires). A global route of the ruled nets alone
+   (grt::add_net_to_route) left the router without the other nets, and the
+   antenna repair after the detailed route crashed in
+   grt::GlobalRouter::addDirtyNet on the nets near its diodes. set_nets_to_route
+   finds nets by name and silently misses the names with escaped brackets,
+   which left 546 of the 1,180 ruled nets unrouted in a trial.
 2. The detailed router draws them with Metal4 and Metal5 as its only routing
    layers, so that each pin is reached by a straight stack of vias from
    Metal1. With every layer open and no other net on the field it still ran

@@ -312,7 +312,7 @@ proc net_state {net} {
         [wire_signature $net]]
 }
 
-# nets that carry a non-default rule, and the signal and clock nets that are not among the given ones
+# nets that carry a non-default rule, and the nets other than the supplies that are not among the given ones
 proc ruled_nets {rule_name} {
     set ruled {}
     foreach net [[ord::get_db_block] getNets] {
@@ -331,7 +331,7 @@ proc other_nets {nets} {
     }
     set others {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [dict exists $skip $net] || [$net getSigType] ni {SIGNAL CLOCK}} {
+        if {[$net isSpecial] || [dict exists $skip $net] || [$net getSigType] in {POWER GROUND}} {
             continue
         }
         lappend others $net

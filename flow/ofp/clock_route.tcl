@@ -32,15 +32,16 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Global and detailed route of the ruled nets alone. The nets are handed to the router as database
-# objects: set_nets_to_route finds them by name, and silently misses the names with escaped brackets.
+# Global route of every net, then a detailed route of the ruled nets alone while every other net is
+# held unrouted (hold_unrouted_nets). With only the ruled nets handed to the global router
+# (grt::add_net_to_route), the antenna repair after the detailed route crashed in
+# grt::GlobalRouter::addDirtyNet, on the nets near its diodes that the router had not loaded.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-foreach net $upper {
-    grt::add_net_to_route $net
-}
 global_route -congestion_iterations $congestion_iterations -verbose
+set held [hold_unrouted_nets [other_nets $upper]]
+puts "[llength $held] other nets held unrouted"
 
 # The detailed router draws the ruled nets on Metal4 and Metal5 alone (route_ruled_alone). With Metal2
 # and Metal3 open to it, and no other net on the field, it still ran 934 Metal2 and Metal3 jogs of 2
@@ -48,6 +49,7 @@ global_route -congestion_iterations $congestion_iterations -verbose
 # 2026-12-24-detour, routed alone); on Metal4 and Metal5 alone it left none, and two spacing faults
 # at an SRAM edge.
 route_ruled_alone 5_0_clock $diode_master $antenna_rounds $end_iteration
+release_net_wires $held
 
 set unrouted [llength [lmap net $upper {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]]
 set routed_others [llength [lmap net [other_nets $upper] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
