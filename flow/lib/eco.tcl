@@ -88,17 +88,6 @@ proc return_ties_to_loads {limit} {
     return $moved
 }
 
-proc destroy_net_wires {nets} {
-    set count 0
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
-
 # repair_timing can leave hold misses that it will not touch (RSZ-0064), so each remaining endpoint
 # with setup slack to spare gets a delay cell of its own ahead of its pin, for a few rounds
 proc mend_hold_endpoints {master rounds} {

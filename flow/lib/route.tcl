@@ -146,6 +146,18 @@ proc route_detailed {stage diode_master rounds end_iteration} {
     global_connect
 }
 
+# the wires of the given nets taken off
+proc destroy_net_wires {nets} {
+    set count 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
 # every signal and clock wire taken off, special (power) wiring kept
 proc destroy_signal_wires {} {
     set count 0
@@ -365,15 +377,40 @@ proc unlock_cells {insts} {
 # left there are repaired with every signal layer open, which redraws only the nets at the faults.
 # With every layer open from the start, the router ran Metal2 and Metal3 jogs between the pins and
 # their Metal4 landings even on an empty field (doc/routing.rst, Clock nets first).
+# The nets at the faults lose their wires first: a repair pass that started from their wires on
+# Metal4 and Metal5 kept the one fault of the first trial, at the clk_smp port, a Metal2 pin on the
+# notch edge whose Metal4 landing stands too near the notch's blockage.
 proc route_ruled_alone {stage diode_master rounds end_iteration} {
     set_routing_layers -signal $::clock_layers -clock $::clock_layers
     route_detailed $stage $diode_master $rounds $end_iteration
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
-    set faults [route_violations [flow_report $stage drc]]
+    set report [flow_report $stage drc]
+    set faults [route_violations $report]
     puts "FIGURE ${stage}_faults_upper_layers $faults"
     if {$faults > 0} {
+        set nets [fault_nets $report]
+        puts "[destroy_net_wires $nets] nets at the faults lose their wires: [lmap net $nets {$net getName}]"
         route_detailed $stage $diode_master $rounds $end_iteration
     }
+}
+
+# the nets that a router's report names as sources of its markers
+proc fault_nets {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "$path names net $name, which the block does not hold"
+        }
+        dict set nets $net 1
+    }
+    if {![dict size $nets]} {
+        error "$path names no net at its markers"
+    }
+    return [dict keys $nets]
 }
 
 # Detailed route with the ruled clock nets first. Ruled nets without a wire are routed alone while
