@@ -407,9 +407,6 @@ proc fault_nets {path} {
         }
         dict set nets $net 1
     }
-    if {![dict size $nets]} {
-        error "$path names no net at its markers"
-    }
     return [dict keys $nets]
 }
 

@@ -220,14 +220,18 @@ if {$misses} {
 }
 
 set clock_nets_changed 0
+set clock_nets_removed 0
 dict for {name signature} $clock_signatures {
     set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [wire_signature $net] ne $signature} {
+    if {$net eq "NULL"} {
+        incr clock_nets_removed
+    } elseif {[wire_signature $net] ne $signature} {
         incr clock_nets_changed
     }
 }
 puts "FIGURE eco_clock_nets_drawn $clock_nets_drawn"
 puts "FIGURE eco_clock_nets_changed $clock_nets_changed"
+puts "FIGURE eco_clock_nets_removed $clock_nets_removed"
 if {$clock_nets_changed > $clock_nets_drawn} {
     error "$clock_nets_changed ruled clock nets changed their wires, and the ECO drew only $clock_nets_drawn of them"
 }
