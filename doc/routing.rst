@@ -186,8 +186,13 @@ tracks over their pins:
    exception, with two spacing faults at the edge of an SRAM.
    detailed_route -via_access_layer Metal4 changed nothing (940).
 3. Antenna rounds as in the route stage, then, where faults remain, one more
-   detailed route with every signal layer open, which redraws only the nets at
-   the faults.
+   detailed route with every signal layer open, after the nets at the faults
+   lose their wires. A net still at a fault then loses its wire again and is
+   left to the route stage, which routes it with the signals. In the run of
+   commit 536d2a1 this was the clk_smp port net: its pin is a Metal2 pin on
+   the notch edge, and every Metal4 landing at it stood within the rule's
+   0.42 um of the notch's blockage (six markers at one place, on Metal4 alone
+   and again with every layer open).
 4. The database is saved, and the ruled nets are extracted into
    5_0_clock.spef. The global router of the next stage leaves routed nets
    alone and gives them no wire, so estimate_parasitics -global_routing would
@@ -222,7 +227,8 @@ The grt stage locks the cells on the ruled nets while repair legalizes, holds
 the ruled nets through its antenna repair, which works with a margin under the
 limit and could give a clock net a diode that its wire does not reach, and
 fails if a ruled net's pins or wire changed. The route stage routes the other
-nets with the ruled ones held and fails if it drew or changed any. The ECO
+nets, and the ruled nets that the clock stage left to it, with the ruled ones
+held, and fails if it changed a held net or left a ruled net unrouted. The ECO
 routes a ruled net that it changes first and alone, with every other unrouted
 net held unrouted (hold_unrouted_nets), then the signals with every ruled net
 held (route_clock_first); it prints how many ruled nets it drew and how many

@@ -379,7 +379,10 @@ proc unlock_cells {insts} {
 # their Metal4 landings even on an empty field (doc/routing.rst, Clock nets first).
 # The nets at the faults lose their wires first: a repair pass that started from their wires on
 # Metal4 and Metal5 kept the one fault of the first trial, at the clk_smp port, a Metal2 pin on the
-# notch edge whose Metal4 landing stands too near the notch's blockage.
+# notch edge whose Metal4 landing stands too near the notch's blockage. That fault stayed through
+# the repair pass from an empty wire too (a run of the clock stage at commit 536d2a1), so a net
+# still at a fault afterwards loses its wire again and is left to the route of the other nets,
+# which drew it without fault in release 1.1. Returns those nets.
 proc route_ruled_alone {stage diode_master rounds end_iteration} {
     set_routing_layers -signal $::clock_layers -clock $::clock_layers
     route_detailed $stage $diode_master $rounds $end_iteration
@@ -387,11 +390,27 @@ proc route_ruled_alone {stage diode_master rounds end_iteration} {
     set report [flow_report $stage drc]
     set faults [route_violations $report]
     puts "FIGURE ${stage}_faults_upper_layers $faults"
+    set deferred {}
     if {$faults > 0} {
         set nets [fault_nets $report]
         puts "[destroy_net_wires $nets] nets at the faults lose their wires: [lmap net $nets {$net getName}]"
         route_detailed $stage $diode_master $rounds $end_iteration
+        set faults [route_violations $report]
+        puts "FIGURE ${stage}_faults_every_layer $faults"
+        if {$faults > 0} {
+            set deferred [fault_nets $report]
+            destroy_net_wires $deferred
+            puts "[llength $deferred] nets still at a fault are left to the route of the other nets:\
+                [lmap net $deferred {$net getName}]"
+        }
     }
+    puts "FIGURE ${stage}_deferred [llength $deferred]"
+    return $deferred
+}
+
+# nets named at the markers of a router's report that still have a wire
+proc nets_at_faults_with_wires {path} {
+    return [lmap net [fault_nets $path] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]
 }
 
 # the nets that a router's report names as sources of its markers
@@ -403,6 +422,10 @@ proc fault_nets {path} {
     foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
         set net [[ord::get_db_block] findNet $name]
         if {$net eq "NULL"} {
+            # the report may print a bus bit's brackets without the escapes of the database's name
+            set net [[ord::get_db_block] findNet [regsub -all {([][])} $name {\\\1}]]
+        }
+        if {$net eq "NULL"} {
             error "$path names net $name, which the block does not hold"
         }
         dict set nets $net 1
@@ -411,8 +434,9 @@ proc fault_nets {path} {
 }
 
 # Detailed route with the ruled clock nets first. Ruled nets without a wire are routed alone while
-# every other net without one is held unrouted, then the other nets are routed while the ruled
-# nets' wires are held. Returns the number of ruled nets that the first route drew.
+# every other net without one is held unrouted, then the other nets, and any ruled net that the
+# first route left to them, are routed while the ruled nets' wires are held. Returns the number of
+# ruled nets that had no wire.
 proc route_clock_first {stage rule_name layers diode_master rounds end_iteration} {
     set margins [rule_spacing_margins $rule_name $layers]
     set ruled [ruled_nets $rule_name]
@@ -421,11 +445,12 @@ proc route_clock_first {stage rule_name layers diode_master rounds end_iteration
         set unrouted_others [lmap net [other_nets $ruled] {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
         set held [concat [hold_net_wires $ruled $margins] [hold_unrouted_nets $unrouted_others]]
         puts "[llength $unrouted_ruled] ruled clock nets routed first, [llength $held] nets held"
-        route_ruled_alone ${stage}_clock $diode_master $rounds $end_iteration
+        set deferred [route_ruled_alone ${stage}_clock $diode_master $rounds $end_iteration]
         release_net_wires $held
-        set violations [route_violations [flow_report ${stage}_clock drc]]
-        if {$violations > 0} {
-            error "$violations routing violations on the ruled clock nets, see [flow_report ${stage}_clock drc]"
+        set faulty [nets_at_faults_with_wires [flow_report ${stage}_clock drc]]
+        if {[llength $faulty]} {
+            error "[llength $faulty] nets with wires at routing faults after the first route of the ruled clock nets,\
+                see [flow_report ${stage}_clock drc]"
         }
     }
     set held [hold_net_wires $ruled $margins]

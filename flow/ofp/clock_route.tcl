@@ -48,20 +48,21 @@ puts "[llength $held] other nets held unrouted"
 # to 13 um between a pin and its Metal4 landing (clock route report on the 4_cts database of run
 # 2026-12-24-detour, routed alone); on Metal4 and Metal5 alone it left none, and two spacing faults
 # at an SRAM edge.
-route_ruled_alone 5_0_clock $diode_master $antenna_rounds $end_iteration
+set deferred [route_ruled_alone 5_0_clock $diode_master $antenna_rounds $end_iteration]
 release_net_wires $held
 
 set unrouted [llength [lmap net $upper {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]]
 set routed_others [llength [lmap net [other_nets $upper] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
 puts "FIGURE clock_first_nets [llength $upper]"
 puts "FIGURE clock_first_unrouted $unrouted"
-if {$unrouted > 0 || $routed_others > 0} {
-    error "$unrouted ruled clock nets without a wire and $routed_others other nets with one after the clock route"
+if {$unrouted > [llength $deferred] || $routed_others > 0} {
+    error "$unrouted ruled clock nets without a wire, [llength $deferred] of them left to the signal route,\
+        and $routed_others other nets with one after the clock route"
 }
-set violations [route_violations [flow_report 5_0_clock drc]]
-puts "FIGURE router_violations $violations"
-if {$violations > 0} {
-    error "$violations routing violations on the clock nets, see [flow_report 5_0_clock drc]"
+set faulty [nets_at_faults_with_wires [flow_report 5_0_clock drc]]
+puts "FIGURE router_violations_on_wires [llength $faulty]"
+if {[llength $faulty]} {
+    error "[llength $faulty] nets with wires at routing faults, see [flow_report 5_0_clock drc]"
 }
 
 flow_save 5_0_clock

@@ -21,12 +21,20 @@ set signatures [dict create]
 foreach net $ruled {
     dict set signatures $net [net_state $net]
 }
-set drawn [route_clock_first 5_2_route clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]
-set redrawn [llength [lmap net $ruled {expr {[net_state $net] ne [dict get $signatures $net] ? $net : [continue]}}]]
-puts "FIGURE clock_first_drawn_route $drawn"
+# A ruled net that the clock stage left to this route (route_ruled_alone) is routed with the signals.
+set deferred [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
+set held [hold_net_wires $ruled [rule_spacing_margins clock_double $::grade(clock_layers)]]
+puts "[llength $held] ruled clock nets held, [llength $deferred] routed with the signals: [lmap net $deferred {$net getName}]"
+route_detailed 5_2_route $diode_master $antenna_rounds $end_iteration
+release_net_wires $held
+set redrawn [llength [lmap net $ruled {
+    expr {$net ni $deferred && [net_state $net] ne [dict get $signatures $net] ? $net : [continue]}
+}]]
+set unrouted [llength [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]]
+puts "FIGURE clock_first_deferred_route [llength $deferred]"
 puts "FIGURE clock_first_redrawn_route $redrawn"
-if {$drawn > 0 || $redrawn > 0} {
-    error "the signal route drew $drawn ruled clock nets and changed the pins or wires of $redrawn"
+if {$redrawn > 0 || $unrouted > 0} {
+    error "the signal route changed the pins or wires of $redrawn held ruled clock nets and left $unrouted unrouted"
 }
 
 flow_save 5_2_route
