@@ -1,23 +1,15 @@
 import os
 import sys
 
-import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_def import read_routed_def  # noqa: E402
+
 definition, picture = sys.argv[1], sys.argv[2]
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 
 # lef and def
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.macro_resolution_mode = 1
-config.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + [
-    os.path.join(sram, name + ".lef")
-    for name in ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist")
-]
-layout = db.Layout()
-layout.read(definition, options)
+layout = read_routed_def(definition)
 
 # render
 view = lay.LayoutView()
