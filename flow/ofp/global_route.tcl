@@ -31,8 +31,16 @@ foreach net $ruled {
     dict set signatures $net [net_state $net]
 }
 flow_require $build_dir/5_0_clock.spef
+# A ruled net that the clock stage left to the route stage has no wire yet, and the repairs here may
+# give it a diode like any signal net.
+set deferred [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
+# The cells on the ruled nets are also kept from resizing: in a run of commit 78e0d0d, repair_timing upsized two locked
+# flops on ruled nets in place, and legalization stopped on their overlaps (DPL-0033).
 set locked [lock_net_cells $ruled]
-puts "[llength $locked] cells on [llength $ruled] ruled clock nets locked"
+foreach inst $locked {
+    $inst setDoNotTouch 1
+}
+puts "[llength $locked] cells on [llength $ruled] ruled clock nets locked and kept from resizing"
 
 # global route, repair and antennas
 route_global 5_1_grt $layer_adjustments $congestion_iterations $build_dir/5_1_grt_congested.odb
@@ -45,7 +53,12 @@ set held [hold_net_wires $ruled [rule_spacing_margins clock_double $::grade(cloc
 route_antennas 5_1_grt $diode_master
 release_net_wires $held
 unlock_cells $locked
-set redrawn [llength [lmap net $ruled {expr {[net_state $net] ne [dict get $signatures $net] ? $net : [continue]}}]]
+foreach inst $locked {
+    $inst setDoNotTouch 0
+}
+set redrawn [llength [lmap net $ruled {
+    expr {$net ni $deferred && [net_state $net] ne [dict get $signatures $net] ? $net : [continue]}
+}]]
 puts "FIGURE clock_first_redrawn_grt $redrawn"
 if {$redrawn > 0} {
     error "$redrawn ruled clock nets changed their pins or wires in the global route stage"
