@@ -223,10 +223,17 @@ Metal5 ask 0.24 um of spacing for runs of 1 um or more, so other nets keep
 0.45 um from a held clock wire where they run beside it, 0.03 um more than the
 rule asks.
 
-The grt stage locks the cells on the ruled nets while repair legalizes, holds
+The grt stage locks the drivers and clock stages on the ruled nets while
+repair legalizes. The registers that some ruled nets also feed stay free:
+locked, two of them were upsized in place by repair_timing and legalization
+stopped on their overlaps (DPL-0033, run of commit 78e0d0d); dont_touch,
+repair_design stopped on a buffer at one's D pin (RSZ-3006, run of commit
+c7d85f3). A ruled net whose register moved or changed size loses its wire
+inside the repair's incremental route, which routes it globally, and the
+route stage routes it with the signals. The stage holds
 the ruled nets through its antenna repair, which works with a margin under the
 limit and could give a clock net a diode that its wire does not reach, and
-fails if a ruled net's pins or wire changed. The route stage routes the other
+fails if the pins or wire of a routed ruled net changed. The route stage routes the other
 nets, and the ruled nets that the clock stage left to it, with the ruled ones
 held, and fails if it changed a held net or left a ruled net unrouted. The ECO
 routes a ruled net that it changes first and alone, with every other unrouted

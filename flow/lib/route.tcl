@@ -100,7 +100,10 @@ proc route_global {stage layer_adjustments iterations {congested_db ""}} {
 # Repair on parasitics of the global route, which see the detours around the macros that the
 # placement estimate misses. The resizer routes the nets that it changes incrementally, and the cells
 # that legalization moves are routed again after it. scan_en is freed for the electrical repair.
-proc repair_on_global_route {stage test_ports slew_margin cap_margin setup_margin hold_margin passes {routed_spef ""}} {
+# after_legalization, where given, runs after legalization and before the incremental route ends,
+# so that nets whose wires it takes off are routed again.
+proc repair_on_global_route {stage test_ports slew_margin cap_margin setup_margin hold_margin passes {routed_spef ""}
+                             {after_legalization ""}} {
     estimate_global_route_parasitics $routed_spef
     report_corner_slack [flow_report $stage timing_before_repair]
     unset_case_analysis [get_ports $test_ports]
@@ -110,6 +113,9 @@ proc repair_on_global_route {stage test_ports slew_margin cap_margin setup_margi
     repair_timing -hold -hold_margin $hold_margin -max_passes $passes
     global_route -start_incremental
     detailed_placement
+    if {$after_legalization ne ""} {
+        uplevel #0 $after_legalization
+    }
     global_route -end_incremental
     check_placement -verbose
     global_connect

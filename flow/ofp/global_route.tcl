@@ -3,6 +3,33 @@ source $flow_root/flow/lib/common.tcl
 source $flow_root/flow/lib/cts.tcl
 source $flow_root/flow/lib/route.tcl
 
+# where each pin of a net stands, and the size of its cell
+proc pin_places {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+    }]]
+}
+
+# The placed cells that drive the given nets or are clock stages on them (stage_output in
+# flow/lib/cts.tcl), locked; unlock_cells frees them again.
+proc lock_clock_stages {nets} {
+    set locked [dict create]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            if {[$iterm isOutputSignal] || [stage_output $iterm] ne "NULL"} {
+                $inst setPlacementStatus LOCKED
+                dict set locked $inst 1
+            }
+        }
+    }
+    return [dict keys $locked]
+}
+
 # Metal2 and Metal3 carry most pin access, so they are derated most to keep detailed routing short.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_master sg13g2_antennanp
@@ -23,29 +50,39 @@ flow_read_sdc $sdc_func func $signoff_corner(slow) slow
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# The clock stage routed the ruled clock nets (flow/ofp/clock_route.tcl). The cells on them are
-# locked while repair legalizes, so that their pins stay under the wires.
+# The clock stage routed the ruled clock nets (flow/ofp/clock_route.tcl). The clock stages on them
+# are locked while repair legalizes, so that their pins stay under the wires. The registers on the
+# ruled nets that also feed registers stay free, since repair must be able to size them and buffer
+# at their pins: with them locked, repair_timing upsized two of them in place and legalization
+# stopped on the overlaps (DPL-0033, run of commit 78e0d0d), and with them dont_touch repair_design
+# stopped on a buffer at one's D pin (RSZ-3006, run of commit c7d85f3). A ruled net whose register
+# moves or changes size loses its wire (free_moved_ruled_nets) and is routed by the route stage with
+# the signals, as is a net that the clock stage left to it.
 set ruled [ruled_nets clock_double]
 set signatures [dict create]
+set places [dict create]
 foreach net $ruled {
     dict set signatures $net [net_state $net]
+    dict set places $net [pin_places $net]
 }
 flow_require $build_dir/5_0_clock.spef
-# A ruled net that the clock stage left to the route stage has no wire yet, and the repairs here may
-# give it a diode like any signal net.
-set deferred [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
-# The cells on the ruled nets are also kept from resizing: in a run of commit 78e0d0d, repair_timing upsized two locked
-# flops on ruled nets in place, and legalization stopped on their overlaps (DPL-0033).
-set locked [lock_net_cells $ruled]
-foreach inst $locked {
-    $inst setDoNotTouch 1
+set locked [lock_clock_stages $ruled]
+puts "[llength $locked] clock stage cells on [llength $ruled] ruled clock nets locked"
+
+# Ruled nets whose registers legalization moved or repair resized lose their wires inside the
+# repair's incremental route, which then routes them globally for the route stage.
+proc free_moved_ruled_nets {} {
+    set moved [lmap net $::ruled {
+        expr {[$net getWire] ne "NULL" && [pin_places $net] ne [dict get $::places $net] ? $net : [continue]}
+    }]
+    puts "FIGURE clock_first_moved_grt [llength $moved]"
+    puts "[destroy_net_wires $moved] ruled nets whose registers moved lose their wires: [lmap net $moved {$net getName}]"
 }
-puts "[llength $locked] cells on [llength $ruled] ruled clock nets locked and kept from resizing"
 
 # global route, repair and antennas
 route_global 5_1_grt $layer_adjustments $congestion_iterations $build_dir/5_1_grt_congested.odb
 repair_on_global_route 5_1_grt $test_ports $slew_margin $cap_margin $setup_margin $hold_margin $repair_passes \
-    $build_dir/5_0_clock.spef
+    $build_dir/5_0_clock.spef {free_moved_ruled_nets}
 # The antenna repair works with a margin below the limit, so the ruled nets, which the clock stage
 # repaired on their routed wires, are held out of it: a diode on one would be a pin that its wire
 # does not reach.
@@ -53,11 +90,8 @@ set held [hold_net_wires $ruled [rule_spacing_margins clock_double $::grade(cloc
 route_antennas 5_1_grt $diode_master
 release_net_wires $held
 unlock_cells $locked
-foreach inst $locked {
-    $inst setDoNotTouch 0
-}
 set redrawn [llength [lmap net $ruled {
-    expr {$net ni $deferred && [net_state $net] ne [dict get $signatures $net] ? $net : [continue]}
+    expr {[$net getWire] ne "NULL" && [net_state $net] ne [dict get $signatures $net] ? $net : [continue]}
 }]]
 puts "FIGURE clock_first_redrawn_grt $redrawn"
 if {$redrawn > 0} {
