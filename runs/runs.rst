@@ -22,4 +22,9 @@ run                         commit   lanes  stage     WNS (ns)  TNS (ns)  hold  
 2026-12-23-closure r2       361c73f  3      signoff   +0.241    0.00      +0.09  0         0    56,570 synth
 2026-12-24-release          39ce6cf  3      signoff   +0.197    0.00      +0.09  0         0    56,570 synth
 2026-12-24-detour           89ebb16  3      signoff   +0.197    0.00      +0.09  0         0    56,570 synth
+2026-12-24-clockfirst       9192d91  3      grt       -0.316    -13.0     +0.05  0              56,570 synth
 ==========================  =======  =====  ========  ========  ========  =====  ========  ===  ==============
+
+Run 2026-12-24-clockfirst gives the end of the global route stage's repair (setup WNS
+and TNS, hold WNS over both corners); its route stage crashed and no sign-off
+ran (runs/2026-12-24-clockfirst.rst).

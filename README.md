@@ -34,6 +34,13 @@ which changes the ECO stage's content hash, so `make signoff` there runs the
 ECO again (at 8 threads the stage repeated an earlier run line for line,
 runs/2026-12-24-detour.rst).
 
+**The flow at the head is not that of release 1.1.** From commit 2f8e0d5 on,
+the ruled clock nets are routed first, alone and on Metal4 and Metal5, and
+held through the signal route and the ECO (doc/routing.rst). That flow has
+run from the kit to the global route stage, and crashed in the detailed route in run 2026-12-24-clockfirst
+(runs/2026-12-24-clockfirst.rst), whose stages came from several commits; it
+has not been signed off, and the table below is still release 1.1's.
+
 | target | limit | measured | source |
 |---|---|---|---|
 | event throughput (bench_event_cycles) | at most 11,000 cycles | 10,767 at three lanes | sign-off goals, workload run |
@@ -84,16 +91,22 @@ Closed:
 Open:
 
 - The clock routing report counts 1,318 exception shapes on 715 nets above
-  the leaf level, Metal2 and Metal3 jogs between a pin and its Metal4
-  landing (the fewest were 985 on 565 nets in run 2026-12-23-capscale, before
-  the clock tree's rework added nets above the leaf level). Three attempts missed: a Metal4
-  reservation at the clock pins, clearance of the clock stages from the strap
-  columns, and a cut of Metal4 capacity at the clock pins
-  (runs/2026-12-24-release.rst).
-- The own clk_core skew passes by 3 ps. The ECO's route draws 287 clock nets
-  again, among them trunk nets that gain antenna diodes, and adds 0.064 ns to
-  the skew of the tree as built; no change for this margin was tried
-  (runs/2026-12-24-detour.rst).
+  the leaf level in release 1.1, Metal2 and Metal3 jogs between a pin and its
+  Metal4 landing. Three attempts missed (runs/2026-12-24-release.rst). The
+  fourth, the clock-first route at the head, routed 1,179 of the 1,180 ruled
+  nets on Metal4 and Metal5 with no exception shape in run
+  2026-12-24-clockfirst, but the global route stage lost the wires of 128
+  ruled nets (a weakness not yet diagnosed) and the route stage crashed with
+  the ruled nets held (signal 11 in odb::dbITerm::setAccessPoint), so the
+  class stays open in signoff/pending with release 1.1's figure.
+- Release 1.2 is not recorded: no `make signoff SIGNOFF_FLAGS=--record` has
+  run at one commit from an empty folder with the clock-first flow.
+- The own clk_core skew passes by 3 ps in release 1.1. The ECO's route drew
+  287 clock nets again, among them trunk nets that gained antenna diodes, and
+  added 0.064 ns to the skew of the tree as built (runs/2026-12-24-detour.rst).
+  The head's ECO holds every ruled clock net that it does not change; its
+  effect on the skew has not been measured, since no run has reached the ECO
+  with it.
 - The detour repeater has acted only on two-pin nets; its choice of loads on
   a net with several branches has not been exercised by a run.
 - The lane carry tree was not split: a carry-save version was bit-exact but
@@ -122,7 +135,7 @@ the capture cycles with scan_mode at 1.
 | `make kit` | graded run-time copies of the platform's standard-cell and the kit's SRAM Liberty in build/ofp/kit |
 | `make synth` | build/ofp/synth/ofp_synth.v |
 | `make floorplan scan pdn place` | build/ofp/2_1_floorplan.odb to 3_place.odb |
-| `make cts grt route finish eco gds` | clock tree to build/ofp/final.odb and final.gds |
+| `make cts clock_route grt route finish eco gds` | clock tree, the ruled clock nets routed alone (5_0_clock.odb), then the signals, to build/ofp/final.odb and final.gds |
 | `make handoff` | hand-off views in build/ofp/handoff (doc/handoff.rst) |
 | `make views` | copies the LEF abstract and the three Liberty models to views/, which sign-off's rebuilt compares with the build |
 | `make analyses` | excerpts of the clock, SRAM, lag loop, butterfly and scan reports of final.odb and of the power and IR of the sign-off run in SIGNOFF_DIR (default build/ofp/signoff), in build/ofp/analyses |
@@ -152,7 +165,7 @@ SG13G2 PDK under `$PDK_ROOT` with the OpenROAD-flow-scripts platform under
 | tests/cases/ | generated test cases (model/make_cases.py) and the grade-change refusal input |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | grade change, synthesis and the OpenROAD flow library and block scripts |
-| scripts/ | outline derivation, stage stamps, floorplan check, own checks, layout picture |
+| scripts/ | outline derivation, stage stamps, floorplan check, own checks, layout and zoomed pictures |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | the reference manual (start at doc/index.rst) |
 | runs/ | run records, and runs/signoff.csv written by `signoff run --record` |
