@@ -357,21 +357,7 @@ proc other_nets {nets} {
     return $others
 }
 
-# the placed cells on the given nets, locked; unlock_cells frees them again
-proc lock_net_cells {nets} {
-    set locked [dict create]
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                dict set locked $inst 1
-            }
-        }
-    }
-    return [dict keys $locked]
-}
-
+# cells locked for a legalization, freed again
 proc unlock_cells {insts} {
     foreach inst $insts {
         $inst setPlacementStatus PLACED
