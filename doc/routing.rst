@@ -241,6 +241,14 @@ net held unrouted (hold_unrouted_nets), then the signals with every ruled net
 held (route_clock_first); it prints how many ruled nets it drew and how many
 changed, and fails if more changed than it drew.
 
+State of these stages: in run 2026-12-24-clockfirst the clock stage and the
+grt stage ran, and the route stage crashed at the end of its detailed route
+with the ruled nets held (signal 11 in odb::dbITerm::setAccessPoint), so
+the held route of the signals, the ECO's clock-first route and their effect
+on the skew have not been seen in a run. The same run found 128 ruled nets
+without wires after the grt stage, where that stage's check, which compares
+only nets that still have a wire, saw none (runs/2026-12-24-clockfirst.rst).
+
 Timing repair
 -------------
 
