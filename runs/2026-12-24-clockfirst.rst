@@ -144,9 +144,9 @@ database        clock route report             clk_core skew           insertion
                 stage); no shape of a
                 routed net
 5_1_grt         71 exceptions, all nets not    not measured            -
-                routed (128 ruled nets without
-                wires, see below); no shape
-                of a routed net
+                routed (128 ruled nets
+                without wires, see below);
+                no shape of a routed net
 ==============  =============================  ======================  ===========
 
 The clock stage routed 1,179 of the 1,180 ruled nets on Metal4 and Metal5
