@@ -100,10 +100,7 @@ proc route_global {stage layer_adjustments iterations {congested_db ""}} {
 # Repair on parasitics of the global route, which see the detours around the macros that the
 # placement estimate misses. The resizer routes the nets that it changes incrementally, and the cells
 # that legalization moves are routed again after it. scan_en is freed for the electrical repair.
-# after_legalization, where given, runs after legalization and before the incremental route ends,
-# so that nets whose wires it takes off are routed again.
-proc repair_on_global_route {stage test_ports slew_margin cap_margin setup_margin hold_margin passes {routed_spef ""}
-                             {after_legalization ""}} {
+proc repair_on_global_route {stage test_ports slew_margin cap_margin setup_margin hold_margin passes {routed_spef ""}} {
     estimate_global_route_parasitics $routed_spef
     report_corner_slack [flow_report $stage timing_before_repair]
     unset_case_analysis [get_ports $test_ports]
@@ -113,9 +110,6 @@ proc repair_on_global_route {stage test_ports slew_margin cap_margin setup_margi
     repair_timing -hold -hold_margin $hold_margin -max_passes $passes
     global_route -start_incremental
     detailed_placement
-    if {$after_legalization ne ""} {
-        uplevel #0 $after_legalization
-    }
     global_route -end_incremental
     check_placement -verbose
     global_connect
@@ -282,6 +276,39 @@ proc release_net_wires {held} {
         }
     }
     return [llength $held]
+}
+
+# Wires taken off their nets and kept, for the time of steps that would destroy them: the global
+# router destroys the wire of every net that the resizer or legalization touches. attach_net_wires
+# gives each net its wire back where the pins are as they were (places, a dict of the nets' pins by
+# the command given), and destroys it where they are not; it returns the latter nets.
+proc detach_net_wires {nets} {
+    set detached {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $wire detach
+        lappend detached [list $net $wire]
+    }
+    return $detached
+}
+
+proc attach_net_wires {detached places command} {
+    set moved {}
+    foreach item $detached {
+        lassign $item net wire
+        if {[$net getWire] ne "NULL"} {
+            error "[$net getName] got a wire while its own was detached"
+        }
+        $wire attach $net
+        if {[$command $net] ne [dict get $places $net]} {
+            odb::dbWire_destroy $wire
+            lappend moved $net
+        }
+    }
+    return $moved
 }
 
 # the spacing of a non-default rule above each layer's own, in database units

@@ -55,9 +55,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # ruled nets that also feed registers stay free, since repair must be able to size them and buffer
 # at their pins: with them locked, repair_timing upsized two of them in place and legalization
 # stopped on the overlaps (DPL-0033, run of commit 78e0d0d), and with them dont_touch repair_design
-# stopped on a buffer at one's D pin (RSZ-3006, run of commit c7d85f3). A ruled net whose register
-# moves or changes size loses its wire (free_moved_ruled_nets) and is routed by the route stage with
-# the signals, as is a net that the clock stage left to it.
+# stopped on a buffer at one's D pin (RSZ-3006, run of commit c7d85f3).
 set ruled [ruled_nets clock_double]
 set signatures [dict create]
 set places [dict create]
@@ -65,24 +63,35 @@ foreach net $ruled {
     dict set signatures $net [net_state $net]
     dict set places $net [pin_places $net]
 }
+set unwired_before [llength [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]]
 flow_require $build_dir/5_0_clock.spef
 set locked [lock_clock_stages $ruled]
 puts "[llength $locked] clock stage cells on [llength $ruled] ruled clock nets locked"
 
-# Ruled nets whose registers legalization moved or repair resized lose their wires inside the
-# repair's incremental route, which then routes them globally for the route stage.
-proc free_moved_ruled_nets {} {
-    set moved [lmap net $::ruled {
-        expr {[$net getWire] ne "NULL" && [pin_places $net] ne [dict get $::places $net] ? $net : [continue]}
-    }]
+# The ruled nets' wires are detached for the time of the repair. The global router destroys the wire
+# of every net that the repair touches (the incremental route's update of dirty nets), whether or
+# not its pins moved: in the run of commit 9192d91, 125 ruled nets lost their wires that way, 106 of
+# them with every pin where it was. A net whose pins stand where they stood gets its wire back; one
+# whose register moved or changed size does not, and the route stage routes it first and alone
+# (route_clock_first in flow/lib/route.tcl).
+proc detach_ruled_wires {} {
+    set ::detached [detach_net_wires $::ruled]
+    puts "[llength $::detached] ruled clock nets' wires detached for the repair"
+}
+
+proc attach_unmoved_ruled_wires {} {
+    set moved [attach_net_wires $::detached $::places pin_places]
+    set ::moved_nets $moved
     puts "FIGURE clock_first_moved_grt [llength $moved]"
-    puts "[destroy_net_wires $moved] ruled nets whose registers moved lose their wires: [lmap net $moved {$net getName}]"
+    puts "[llength $moved] ruled nets whose registers moved or changed size lose their wires: [lmap net $moved {$net getName}]"
 }
 
 # global route, repair and antennas
 route_global 5_1_grt $layer_adjustments $congestion_iterations $build_dir/5_1_grt_congested.odb
+detach_ruled_wires
 repair_on_global_route 5_1_grt $test_ports $slew_margin $cap_margin $setup_margin $hold_margin $repair_passes \
-    $build_dir/5_0_clock.spef {free_moved_ruled_nets}
+    $build_dir/5_0_clock.spef
+attach_unmoved_ruled_wires
 # The antenna repair works with a margin below the limit, so the ruled nets, which the clock stage
 # repaired on their routed wires, are held out of it: a diode on one would be a pin that its wire
 # does not reach.
@@ -93,9 +102,15 @@ unlock_cells $locked
 set redrawn [llength [lmap net $ruled {
     expr {[$net getWire] ne "NULL" && [net_state $net] ne [dict get $signatures $net] ? $net : [continue]}
 }]]
+set unwired [llength [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]]
 puts "FIGURE clock_first_redrawn_grt $redrawn"
+puts "FIGURE clock_first_unwired_grt $unwired"
 if {$redrawn > 0} {
     error "$redrawn ruled clock nets changed their pins or wires in the global route stage"
+}
+if {$unwired != $unwired_before + [llength $moved_nets]} {
+    error "$unwired ruled clock nets without a wire, against $unwired_before before the stage and\
+        [llength $moved_nets] whose registers moved"
 }
 
 flow_save 5_1_grt
