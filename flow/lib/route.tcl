@@ -391,6 +391,19 @@ proc unlock_cells {insts} {
     }
 }
 
+# The access points that a detailed route wrote into the database, taken off before a later route
+# with held nets. The route stage's route with the ruled nets held crashed in
+# odb::dbITerm::setAccessPoint as it wrote them back (run of commit 9192d91), on a database whose
+# cells the resizer had changed after the clock stage's route had written its access points.
+proc drop_access_points {} {
+    set count 0
+    foreach access_point [[ord::get_db_block] getAccessPoints] {
+        odb::dbAccessPoint_destroy $access_point
+        incr count
+    }
+    return $count
+}
+
 # Detailed route of the ruled clock nets, with nothing else to route: Metal4 and Metal5 are the only
 # routing layers, so that each pin is reached by a straight stack of vias from Metal1, and faults
 # left there are repaired with every signal layer open, which redraws only the nets at the faults.
@@ -457,6 +470,7 @@ proc fault_nets {path} {
 # first route left to them, are routed while the ruled nets' wires are held. Returns the number of
 # ruled nets that had no wire.
 proc route_clock_first {stage rule_name layers diode_master rounds end_iteration} {
+    puts "[drop_access_points] access points of the last detailed route dropped"
     set margins [rule_spacing_margins $rule_name $layers]
     set ruled [ruled_nets $rule_name]
     set unrouted_ruled [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]

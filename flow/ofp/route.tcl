@@ -15,21 +15,15 @@ if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global route"
 }
 
-# The global route is run again in this session, and the access points that the clock stage's
-# detailed route wrote are dropped. With the route loaded from the database and those access points
-# kept, the detailed route with the ruled nets held crashed as it wrote its access points back
+# The global route is run again in this session, and route_clock_first drops the access points that
+# the clock stage's detailed route wrote. With the route loaded from the database and those access
+# points kept, the detailed route with the ruled nets held crashed as it wrote its access points back
 # (signal 11 in odb::dbITerm::setAccessPoint, run of commit 9192d91); the clock stage, which routes
 # in the session of its global route, did not.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set dropped 0
-foreach access_point [[ord::get_db_block] getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-    incr dropped
-}
-puts "$dropped access points of the clock stage dropped"
 if {[catch {global_route -congestion_iterations 50 -verbose} message]} {
     error "global route overflows: $message"
 }
