@@ -228,18 +228,30 @@ repair legalizes. The registers that some ruled nets also feed stay free:
 locked, two of them were upsized in place by repair_timing and legalization
 stopped on their overlaps (DPL-0033, run of commit 78e0d0d); dont_touch,
 repair_design stopped on a buffer at one's D pin (RSZ-3006, run of commit
-c7d85f3). A ruled net whose register moved or changed size loses its wire
-inside the repair's incremental route, which routes it globally, and the
-route stage routes it with the signals. The stage holds
-the ruled nets through its antenna repair, which works with a margin under the
-limit and could give a clock net a diode that its wire does not reach, and
-fails if the pins or wire of a routed ruled net changed. The route stage routes the other
-nets, and the ruled nets that the clock stage left to it, with the ruled ones
-held, and fails if it changed a held net or left a ruled net unrouted. The ECO
-routes a ruled net that it changes first and alone, with every other unrouted
-net held unrouted (hold_unrouted_nets), then the signals with every ruled net
-held (route_clock_first); it prints how many ruled nets it drew and how many
-changed, and fails if more changed than it drew.
+c7d85f3). The ruled nets' wires are detached from them for the time of the
+repair (detach_net_wires in flow/lib/route.tcl): the global router destroys
+the wire of every net that the resizer or legalization touches, whether or not
+its pins moved, and in the run of commit 9192d91 that took the wires of 125
+ruled nets, 106 of them with every pin in place. After legalization each net
+whose pins stand as they stood gets its wire back (attach_net_wires); a net
+whose register moved or changed size does not. The stage holds the ruled nets
+through its antenna repair, which works with a margin under the limit and
+could give a clock net a diode that its wire does not reach. It fails if the
+pins or wire of a routed ruled net changed, or if more ruled nets lack a wire
+than lacked one before plus those whose registers moved.
+
+The route stage runs its global route again in its own session and routes
+through route_clock_first, as the ECO does: the access points that the last
+detailed route wrote are dropped, the ruled nets without a wire are routed
+first and alone on Metal4 and Metal5 (route_ruled_alone), with the other ruled
+nets held and every signal net held unrouted (hold_unrouted_nets), and then
+the signals are routed with every ruled net held. In the run of commit
+9192d91 the route stage loaded its global route from the database, kept the
+clock stage's access points, and crashed at the end of its detailed route as
+it wrote the access points back (signal 11 in odb::dbITerm::setAccessPoint).
+The stage fails if it changed a held net or left a ruled net unrouted. The
+ECO routes a ruled net that it changes the same way; it prints how many ruled
+nets it drew and how many changed, and fails if more changed than it drew.
 
 State of these stages: in run 2026-12-24-clockfirst the clock stage and the
 grt stage ran, and the route stage crashed at the end of its detailed route
