@@ -424,13 +424,13 @@ proc route_ruled_alone {stage diode_master rounds end_iteration} {
     puts "FIGURE ${stage}_faults_upper_layers $faults"
     set deferred {}
     if {$faults > 0} {
-        set nets [fault_nets $report]
+        set nets [nets_at_faults_with_wires $report]
         puts "[destroy_net_wires $nets] nets at the faults lose their wires: [lmap net $nets {$net getName}]"
         route_detailed $stage $diode_master $rounds $end_iteration
         set faults [route_violations $report]
         puts "FIGURE ${stage}_faults_every_layer $faults"
         if {$faults > 0} {
-            set deferred [fault_nets $report]
+            set deferred [nets_at_faults_with_wires $report]
             destroy_net_wires $deferred
             puts "[llength $deferred] nets still at a fault are left to the route of the other nets:\
                 [lmap net $deferred {$net getName}]"
@@ -479,8 +479,10 @@ proc route_clock_first {stage rule_name layers diode_master rounds end_iteration
         set held [concat [hold_net_wires $ruled $margins] [hold_unrouted_nets $unrouted_others]]
         puts "[llength $unrouted_ruled] ruled clock nets routed first, [llength $held] nets held"
         set deferred [route_ruled_alone ${stage}_clock $diode_master $rounds $end_iteration]
-        release_net_wires $held
+        # Checked before the release, while the held nets' own wires are detached: a marker between a
+        # net routed here and a held net names both, and the held wire is the one left as it was.
         set faulty [nets_at_faults_with_wires [flow_report ${stage}_clock drc]]
+        release_net_wires $held
         if {[llength $faulty]} {
             error "[llength $faulty] nets with wires at routing faults after the first route of the ruled clock nets,\
                 see [flow_report ${stage}_clock drc]"
