@@ -465,31 +465,20 @@ proc fault_nets {path} {
     return [dict keys $nets]
 }
 
-# Detailed route with the ruled clock nets first. Ruled nets without a wire are routed alone while
-# every other net without one is held unrouted, then the other nets, and any ruled net that the
-# first route left to them, are routed while the ruled nets' wires are held. Returns the number of
-# ruled nets that had no wire.
-proc route_clock_first {stage rule_name layers diode_master rounds end_iteration} {
+# Detailed route with the ruled clock nets' wires held; a ruled net without a wire is routed with the
+# other nets. A first route of those ruled nets alone, with every other net held unrouted, cannot
+# share a session with the route of the signals: the second detailed route of such a session stopped
+# on DRT-0218 ("Guide is not connected to design") for about a thousand signal nets that had been
+# held in the first, both with their guides put back (route stage at commit 41ff0d7) and after a fresh
+# global route (a trial of that stage, run 2026-12-24-clockheld). Returns the number of ruled nets
+# that had no wire.
+proc route_with_ruled_held {stage rule_name layers diode_master rounds end_iteration} {
     puts "[drop_access_points] access points of the last detailed route dropped"
-    set margins [rule_spacing_margins $rule_name $layers]
     set ruled [ruled_nets $rule_name]
     set unrouted_ruled [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
-    if {[llength $unrouted_ruled]} {
-        set unrouted_others [lmap net [other_nets $ruled] {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
-        set held [concat [hold_net_wires $ruled $margins] [hold_unrouted_nets $unrouted_others]]
-        puts "[llength $unrouted_ruled] ruled clock nets routed first, [llength $held] nets held"
-        set deferred [route_ruled_alone ${stage}_clock $diode_master $rounds $end_iteration]
-        # Checked before the release, while the held nets' own wires are detached: a marker between a
-        # net routed here and a held net names both, and the held wire is the one left as it was.
-        set faulty [nets_at_faults_with_wires [flow_report ${stage}_clock drc]]
-        release_net_wires $held
-        if {[llength $faulty]} {
-            error "[llength $faulty] nets with wires at routing faults after the first route of the ruled clock nets,\
-                see [flow_report ${stage}_clock drc]"
-        }
-    }
-    set held [hold_net_wires $ruled $margins]
-    puts "[llength $held] ruled clock nets held while the other nets are routed"
+    set held [hold_net_wires $ruled [rule_spacing_margins $rule_name $layers]]
+    puts "[llength $held] ruled clock nets held, [llength $unrouted_ruled] routed with the other nets:\
+        [lmap net $unrouted_ruled {$net getName}]"
     route_detailed $stage $diode_master $rounds $end_iteration
     release_net_wires $held
     return [llength $unrouted_ruled]

@@ -72,8 +72,8 @@ puts "[llength $locked] clock stage cells on [llength $ruled] ruled clock nets l
 # of every net that the repair touches (the incremental route's update of dirty nets), whether or
 # not its pins moved: in the run of commit 9192d91, 125 ruled nets lost their wires that way, 106 of
 # them with every pin where it was. A net whose pins stand where they stood gets its wire back; one
-# whose register moved or changed size does not, and the route stage routes it first and alone
-# (route_clock_first in flow/lib/route.tcl).
+# whose register moved or changed size does not, and the route stage routes it with the signals
+# (route_with_ruled_held in flow/lib/route.tcl).
 proc detach_ruled_wires {} {
     set ::detached [detach_net_wires $::ruled]
     puts "[llength $::detached] ruled clock nets' wires detached for the repair"

@@ -15,23 +15,12 @@ if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global route"
 }
 
-# The global route is run again in this session, and route_clock_first drops the access points that
-# the clock stage's detailed route wrote. With the route loaded from the database and those access
-# points kept, the detailed route with the ruled nets held crashed as it wrote its access points back
-# (signal 11 in odb::dbITerm::setAccessPoint, run of commit 9192d91); the clock stage, which routes
-# in the session of its global route, did not.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-if {[catch {global_route -congestion_iterations 50 -verbose} message]} {
-    error "global route overflows: $message"
-}
-
 # detailed route and antennas, with the wires of the clock stage held (flow/ofp/clock_route.tcl)
 # A ruled net without a wire, one that the clock stage left or whose register the global route stage
-# moved, is routed first and alone on the clock layers, with the other ruled nets held and the signal
-# nets held unrouted; then the signals are routed with every ruled net held (route_clock_first).
+# moved, is routed with the signals (route_with_ruled_held). With the route loaded from the database
+# and the clock stage's access points kept, the detailed route with the ruled nets held crashed as it
+# wrote its access points back (signal 11 in odb::dbITerm::setAccessPoint, run of commit 9192d91);
+# route_with_ruled_held drops them first.
 set ruled [ruled_nets clock_double]
 set signatures [dict create]
 foreach net $ruled {
@@ -39,7 +28,7 @@ foreach net $ruled {
 }
 set deferred [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
 puts "[llength $deferred] ruled clock nets without a wire: [lmap net $deferred {$net getName}]"
-route_clock_first 5_2_route clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration
+route_with_ruled_held 5_2_route clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration
 set redrawn [llength [lmap net $ruled {
     expr {$net ni $deferred && [net_state $net] ne [dict get $signatures $net] ? $net : [continue]}
 }]]
