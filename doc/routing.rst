@@ -240,26 +240,32 @@ could give a clock net a diode that its wire does not reach. It fails if the
 pins or wire of a routed ruled net changed, or if more ruled nets lack a wire
 than lacked one before plus those whose registers moved.
 
-The route stage runs its global route again in its own session and routes
-through route_clock_first, as the ECO does: the access points that the last
-detailed route wrote are dropped, the ruled nets without a wire are routed
-first and alone on Metal4 and Metal5 (route_ruled_alone), with the other ruled
-nets held and every signal net held unrouted (hold_unrouted_nets), and then
-the signals are routed with every ruled net held. In the run of commit
-9192d91 the route stage loaded its global route from the database, kept the
-clock stage's access points, and crashed at the end of its detailed route as
-it wrote the access points back (signal 11 in odb::dbITerm::setAccessPoint).
-The stage fails if it changed a held net or left a ruled net unrouted. The
-ECO routes a ruled net that it changes the same way; it prints how many ruled
-nets it drew and how many changed, and fails if more changed than it drew.
+The route stage routes the signals, and the ruled nets without a wire, with
+every other ruled net held (route_with_ruled_held), and the ECO routes the
+nets that it changes the same way. Before the route the access points that
+the last detailed route wrote into the database are dropped
+(drop_access_points): in the run of commit 9192d91 the route stage crashed
+at the end of its detailed route as it wrote the access points back (signal
+11 in odb::dbITerm::setAccessPoint), and a trial on that database routed
+without a crash once they were dropped (runs/2026-12-24-clockheld.rst). The
+ruled nets without a wire are not routed first and alone: a first route of
+them with every other net held unrouted, followed in the same session by the
+route of the signals, stopped that second route on DRT-0218 ("Guide is not
+connected to design") for about a thousand signal nets, with their guides put
+back and again after a fresh global route. The route stage fails if it
+changed a held net or left a ruled net unrouted. The ECO prints how many
+ruled nets it drew and how many changed, and fails if more changed than it
+drew.
 
-State of these stages: in run 2026-12-24-clockfirst the clock stage and the
-grt stage ran, and the route stage crashed at the end of its detailed route
-with the ruled nets held (signal 11 in odb::dbITerm::setAccessPoint), so
-the held route of the signals, the ECO's clock-first route and their effect
-on the skew have not been seen in a run. The same run found 128 ruled nets
-without wires after the grt stage, where that stage's check, which compares
-only nets that still have a wire, saw none (runs/2026-12-24-clockfirst.rst).
+State of these stages: in run 2026-12-24-clockheld the clock stage and the
+grt stage ran from an empty folder at commit 41ff0d7, and the grt stage kept
+the wires of 1,160 of the 1,180 ruled nets. The route stage at that commit
+stopped on DRT-0218 after its first route of the 20 ruled nets without a
+wire. The route stage of commit ba175a3, run on that
+build's 5_1_grt.odb as a trial, routed with no marker and left no exception
+shape in scripts/clock_route_report.tcl on the 721 clock nets above the leaf
+level; the clk_core skew on the finish stage's extraction was 0.628 ns. The ECO with held wires, and its effect on the skew, have
+not been seen in a run.
 
 Timing repair
 -------------

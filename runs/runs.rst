@@ -23,8 +23,12 @@ run                         commit   lanes  stage     WNS (ns)  TNS (ns)  hold  
 2026-12-24-release          39ce6cf  3      signoff   +0.197    0.00      +0.09  0         0    56,570 synth
 2026-12-24-detour           89ebb16  3      signoff   +0.197    0.00      +0.09  0         0    56,570 synth
 2026-12-24-clockfirst       9192d91  3      grt       -0.316    -13.0     +0.05  0              56,570 synth
+2026-12-24-clockheld        41ff0d7  3      grt       -0.316    -13.1     +0.05  0              56,570 synth
 ==========================  =======  =====  ========  ========  ========  =====  ========  ===  ==============
 
-Run 2026-12-24-clockfirst gives the end of the global route stage's repair (setup WNS
-and TNS, hold WNS over both corners); its route stage crashed and no sign-off
-ran (runs/2026-12-24-clockfirst.rst).
+Runs 2026-12-24-clockfirst and 2026-12-24-clockheld give the end of the global
+route stage's repair (setup WNS and TNS, hold WNS over both corners), which
+the stage's own report after the repair does not match (+0.767 ns setup and
+-0.559 ns hold at the slow corner in run 2026-12-24-clockheld); neither run
+reached the ECO or sign-off (runs/2026-12-24-clockfirst.rst,
+runs/2026-12-24-clockheld.rst).

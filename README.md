@@ -37,9 +37,11 @@ runs/2026-12-24-detour.rst).
 **The flow at the head is not that of release 1.1.** From commit 2f8e0d5 on,
 the ruled clock nets are routed first, alone and on Metal4 and Metal5, and
 held through the signal route and the ECO (doc/routing.rst). That flow has
-run from the kit to the global route stage, and crashed in the detailed route in run 2026-12-24-clockfirst
-(runs/2026-12-24-clockfirst.rst), whose stages came from several commits; it
-has not been signed off, and the table below is still release 1.1's.
+run from an empty folder at one commit (41ff0d7) to the global route stage;
+its route stage stopped there, and a run of the route stage at the head on
+that build's database is recorded as a trial (runs/2026-12-24-clockheld.rst).
+It has reached neither the ECO nor sign-off, and the table below is still
+release 1.1's.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -93,12 +95,24 @@ Open:
 - The clock routing report counts 1,318 exception shapes on 715 nets above
   the leaf level in release 1.1, Metal2 and Metal3 jogs between a pin and its
   Metal4 landing. Three attempts missed (runs/2026-12-24-release.rst). The
-  fourth, the clock-first route at the head, routed 1,179 of the 1,180 ruled
-  nets on Metal4 and Metal5 with no exception shape in run
-  2026-12-24-clockfirst, but the global route stage lost the wires of 128
-  ruled nets (a weakness not yet diagnosed) and the route stage crashed with
-  the ruled nets held (signal 11 in odb::dbITerm::setAccessPoint), so the
-  class stays open in signoff/pending with release 1.1's figure.
+  fourth, the clock-first route at the head, routes 1,179 of the 1,180 ruled
+  nets on Metal4 and Metal5 with no exception shape in its clock stage, keeps
+  1,160 of those wires through the global route stage, and in a trial of
+  the route stage on that build's database left **no exception shape** after
+  the signal route (run 2026-12-24-clockheld). The ECO and sign-off have not
+  run with it, so the class stays open in signoff/pending with release 1.1's
+  figure. On the finish stage's extraction of that trial the clk_core skew
+  is 0.628 ns, over the 0.6 ns limit before the ECO, which in release 1.1
+  did not balance the tree again.
+- The global route stage's repair and its reports disagree: repair_timing
+  began at a setup WNS of -1.047 ns where the report taken just before it read
+  +0.767 ns, and the hold repair began at -0.023 ns where the report after the
+  stage reads -0.559 ns, an SRAM input hold at the slow corner (u_rec_buf
+  A_DIN[0], run 2026-12-24-clockheld). The probable cause, not yet tried, is
+  that the resizer estimates a ruled clock net that it touches from the
+  global route, which has no route for it, and so drops the net's wire from
+  the clock arrivals. The ECO, which repairs on extracted wires, has not run
+  with this flow.
 - Release 1.2 is not recorded: no `make signoff SIGNOFF_FLAGS=--record` has
   run at one commit from an empty folder with the clock-first flow.
 - The own clk_core skew passes by 3 ps in release 1.1. The ECO's route drew
