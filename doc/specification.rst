@@ -443,9 +443,9 @@ lanes need 11,863 cycles.
 The syntheses (runs/synthesis.rst) gave 42,678 instances at two lanes and
 58,980 at four, so a lane costs about 8,150 instances and every lane count
 lies well above the planned 32,000. Three lanes come nearest, and LANES is 3.
-The planned size of the block is therefore the measured three-lane netlist of
-56,513 synthesized instances. The size check of sign-off holds it to the
-specification's cells setting of 64,000.
+The size check of sign-off allows at most 1.5 times the planned cells
+(48,000 instances). It fails, because the three-lane netlist of release 1.1
+has 56,570 synthesized instances, 1.77 times the plan.
 The testbench measures 10,767 cycles an event at three lanes, 2.1% inside
 the limit.
 

@@ -57,7 +57,7 @@ release 1.1's.
 | static IR drop | at most 3% per rail | 0.119% VDD, 0.078% VSS at 35.66 mW of workload power | sign-off power, ir |
 | SRAM read path and input hold, slow and fast | slack at least 0 | read setup +0.686 ns at slow, input hold +0.138 ns at fast | scripts/sram_paths.tcl |
 | starting utilization of the L core | 52 +/- 0.5% | 52.09%, outline frozen | scripts/check_floorplan.tcl |
-| size | the three-lane netlist, 64,000 cells | 56,570 synthesized cells | sign-off size |
+| size | at most 1.5 times the planned 32,000 cells (48,000) | 56,570 synthesized cells, fails (listed in signoff/pending) | sign-off size |
 | RTL line and branch coverage | at least 90% | 98.7% lines, 96.0% branches | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20; survivors argued in doc/testbench.rst | sign-off mutants |
 | scan shift and capture with scan_mode | all 8 chains, SRAMs off | passed on the final netlist | scripts/scan_shift.sh |
