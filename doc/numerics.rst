@@ -40,11 +40,16 @@ Twiddles
 The twiddle table holds W^k = e^(-j 2 pi k / 512) for k = 0 to 127, two to a
 word: word i holds k = 2i in bits 31:0 and k = 2i+1 in bits 63:32. The
 expected contents are wr = round(32767 cos(2 pi k/512)) and
-wi = -round(32767 sin(2 pi k/512)), rounding half away from zero, so
-W^0 = 32767 + j0. The hardware uses whatever the table holds. For
-k = 128 to 255, W^k = wi(k-128) - j wr(k-128), which needs no rounding.
-The inverse uses the conjugate (wr, -wi). These negations are exact, so a
-table half of -32768 gives +32768, and the products stay exact.
+wi = -round(32767 sin(2 pi k/512)), rounding half away from zero. The
+hardware uses whatever the table holds for k = 1 to 127. Entry 0 is not
+read, and W^0 is exactly 2^15 + j0 in every butterfly of the forward
+transform, the split and the inverse. A stored 32767 would make each
+product b * W^0 fall short of b * 2^15 by b, so that every rounding
+followed the sign of b and the errors added up at the best lag. For
+k = 128 to 255, W^k = wi(k-128) - j wr(k-128), which needs no rounding, so
+W^128 is exactly -j 2^15. The inverse uses the conjugate (wr, -wi). These
+negations are exact, so a table half of -32768 gives +32768, and the
+products stay exact.
 
 Butterfly
 ---------

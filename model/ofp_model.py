@@ -76,6 +76,9 @@ def pack_fields(values, bits=16):
 
 # twiddles
 
+UNIT = 1 << 15
+
+
 def round_away(value):
     return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
 
@@ -91,7 +94,10 @@ def twiddle_words():
 
 # a negated half is exact, so a table half of -32768 gives +32768 here. The expected table
 # never holds -32768, and the RTL folds the sign into its products instead.
+# W^0 is exactly 1 and entry 0 is not read, because 32767 would bias the rounding by the sign of b.
 def twiddle(table, k):
+    if k == 0:
+        return UNIT, 0
     if k < 128:
         word = table[k >> 1] >> (32 * (k & 1))
         return field_of(word, 0), field_of(word, 16)

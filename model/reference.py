@@ -1,5 +1,6 @@
 import functools
 import math
+import sys
 from dataclasses import dataclass
 
 import numpy as np
@@ -309,9 +310,31 @@ def accuracy(design, seed=11, events=ACCURACY_EVENTS):
     return rows
 
 
+# noiseless pulses at every lag, since rounding errors that follow the signal add up at the best lag
+SWEEP_EVENTS = [(20000, 0), (500, 0), (0, 500), (0, 20000)]
+
+
+def lag_sweep(design, amp_a, amp_b, lags=range(SAMPLES)):
+    worst = dict(amp_a=0.0, amp_b=0.0, chi2=0.0, lag_misses=0)
+    for lag in lags:
+        event, model, result = compare(to_record(pulse_samples(amp_a, amp_b, lag)), design)
+        worst["amp_a"] = max(worst["amp_a"], abs(model["amp_a"] - result["amp_a"]))
+        worst["amp_b"] = max(worst["amp_b"], abs(model["amp_b"] - result["amp_b"]))
+        worst["chi2"] = max(worst["chi2"], abs(model["chi2"]) / result["chi2_0"])
+        worst["lag_misses"] += model["lag"] != lag
+    return worst
+
+
 def main():
     import make_cases
     design = make_cases.design()
+    if sys.argv[1:] == ["--sweep"]:
+        print(f"{'A':>6} {'B':>6} {'amp_a error':>12} {'amp_b error':>12} {'chi2/chi2_0':>12} {'lag misses':>10}")
+        for amp_a, amp_b in SWEEP_EVENTS:
+            worst = lag_sweep(design, amp_a, amp_b)
+            print(f"{amp_a:6d} {amp_b:6d} {worst['amp_a']:12.2f} {worst['amp_b']:12.2f} "
+                  f"{100 * worst['chi2']:11.3f}% {worst['lag_misses']:10d}")
+        return
     print(f"{'A':>6} {'B':>6} {'K':>5} {'lag':>7} {'amp_a':>19} {'amp_b':>19} {'chi2':>19} {'chi2_0':>9}")
     for row in accuracy(design):
         m, r, e = row["model"], row["reference"], row["event"]

@@ -230,6 +230,17 @@ def test_against_double_precision(design):
         assert abs(model["chi2"] - result["chi2"]) <= 0.01 * result["chi2_0"] + 2
 
 
+# every seventh lag, so the sweep covers the whole record in a few seconds
+SWEEP_LAGS = range(0, 512, 7)
+
+
+def test_template_a_at_every_lag(design):
+    worst = ref.lag_sweep(design, 20000, 0, SWEEP_LAGS)
+    assert worst["lag_misses"] == 0
+    assert worst["amp_a"] <= 0.0005 * 20000
+    assert worst["chi2"] <= 0.0021
+
+
 def test_noise_only_chi2(design):
     rng = np.random.default_rng(25)
     values = []

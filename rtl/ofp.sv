@@ -364,8 +364,8 @@ module ofp #(
   logic [1:0]   lane1_b_sel;
   logic [1:0]   lane0_a_sel;
   logic [1:0]   lane1_a_sel;
-  logic [1:0]   lane0_twiddle_sel;
-  logic [1:0]   lane1_twiddle_sel;
+  logic [2:0]   lane0_twiddle_sel;
+  logic [2:0]   lane1_twiddle_sel;
   logic [1:0]   lane0_shift;
   logic [1:0]   lane1_shift;
   logic [3:0]   chan_enable;

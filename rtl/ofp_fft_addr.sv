@@ -44,8 +44,8 @@ module ofp_fft_addr (
   output logic [1:0]   lane1_b_sel,
   output logic [1:0]   lane0_a_sel,
   output logic [1:0]   lane1_a_sel,
-  output logic [1:0]   lane0_twiddle_sel,
-  output logic [1:0]   lane1_twiddle_sel,
+  output logic [2:0]   lane0_twiddle_sel,
+  output logic [2:0]   lane1_twiddle_sel,
   output logic [1:0]   lane0_shift,
   output logic [1:0]   lane1_shift,
 
@@ -352,7 +352,7 @@ module ofp_fft_addr (
         lane0_issue = (cycle >= 10'd2) && (cycle <= 10'd513);
         lane0_b_sel = fwd_issue_cycle[1:0];
         lane0_a_sel = fwd_addend_cycle[1:0];
-        lane0_twiddle_sel = {issue_twiddle[7], issue_twiddle[0]};
+        lane0_twiddle_sel = {issue_twiddle[6:0] == 7'd0, issue_twiddle[7], issue_twiddle[0]};
         lane0_shift = chan_shift[2 * fwd_addend_cycle +: 2];
       end
       MODE_SPLIT: begin
@@ -361,7 +361,7 @@ module ofp_fft_addr (
         lane1_issue = (cycle >= 10'd3) && (cycle <= 10'd518);
         lane0_b_sel = fwd_issue_cycle[1:0];
         lane1_b_sel = split_lane1_cycle;
-        lane0_twiddle_sel = {issue_twiddle[7], issue_twiddle[0]};
+        lane0_twiddle_sel = {issue_twiddle[6:0] == 7'd0, issue_twiddle[7], issue_twiddle[0]};
         lane1_shift = chan_shift[2 * split_addend_cycle +: 2];
       end
       MODE_INV: begin
@@ -372,8 +372,9 @@ module ofp_fft_addr (
         lane1_b_sel = inv_issue_banks[3:2];
         lane0_a_sel = inv_addend_banks[1:0];
         lane1_a_sel = inv_addend_banks[3:2];
-        lane0_twiddle_sel = {issue_twiddle[7], issue_twiddle[0]};
-        lane1_twiddle_sel = {issue_twiddle[7], issue_twiddle[0] | rank[3]};
+        lane0_twiddle_sel = {issue_twiddle[6:0] == 7'd0, issue_twiddle[7], issue_twiddle[0]};
+        lane1_twiddle_sel = {issue_twiddle[6:1] == 6'd0 && !(issue_twiddle[0] | rank[3]), issue_twiddle[7],
+                             issue_twiddle[0] | rank[3]};
         lane0_shift = inv_shift;
         lane1_shift = inv_shift;
       end
@@ -386,7 +387,7 @@ module ofp_fft_addr (
   logic unused_index_bits;
 
   assign unused_index_bits = ^{inv_write_cycle[0], fwd_read_twiddle[7], fwd_read_twiddle[0],
-                               inv_read_twiddle[7], inv_read_twiddle[0], issue_twiddle[6:1]};
+                               inv_read_twiddle[7], inv_read_twiddle[0]};
 
   // channel buffer ports
   logic [8:0]  bin_z_slot;

@@ -8,6 +8,7 @@ module ofp_lane (
   input  logic signed [15:0] w_re,
   input  logic signed [15:0] w_im,
   input  logic signed [15:0] w_alt,
+  input  logic               neg_0,
   input  logic               neg_1,
   input  logic               neg_2,
   input  logic               neg_3,
@@ -47,6 +48,7 @@ module ofp_lane (
   logic signed [15:0] op_w_re;
   logic signed [15:0] op_w_im;
   logic signed [15:0] op_w_alt;
+  logic               op_neg_0;
   logic               op_neg_1;
   logic               op_neg_2;
   logic               op_neg_3;
@@ -57,6 +59,7 @@ module ofp_lane (
     op_w_re <= w_re;
     op_w_im <= w_im;
     op_w_alt <= w_alt;
+    op_neg_0 <= neg_0;
     op_neg_1 <= neg_1;
     op_neg_2 <= neg_2;
     op_neg_3 <= neg_3;
@@ -71,6 +74,7 @@ module ofp_lane (
   logic signed [24:0] part_lo [4];
   logic signed [23:0] m1_hi [4];
   logic signed [24:0] m1_lo [4];
+  logic               m1_neg_0;
   logic               m1_neg_1;
   logic               m1_neg_2;
   logic               m1_neg_3;
@@ -96,6 +100,7 @@ module ofp_lane (
       m1_hi[n] <= part_hi[n];
       m1_lo[n] <= part_lo[n];
     end
+    m1_neg_0 <= op_neg_0;
     m1_neg_1 <= op_neg_1;
     m1_neg_2 <= op_neg_2;
     m1_neg_3 <= op_neg_3;
@@ -187,7 +192,7 @@ module ofp_lane (
   logic [71:0]  bot_rows_im;
 
   always_comb begin
-    rows_re = product_rows(m1_hi[0], m1_lo[0], 1'b0, m1_hi[1], m1_lo[1], m1_neg_1, split_hold ? ext_re : '0);
+    rows_re = product_rows(m1_hi[0], m1_lo[0], m1_neg_0, m1_hi[1], m1_lo[1], m1_neg_1, split_hold ? ext_re : '0);
     rows_im = product_rows(m1_hi[2], m1_lo[2], m1_neg_2, m1_hi[3], m1_lo[3], m1_neg_3, split_hold ? ext_im : '0);
     base_re = 36'(a_hold_re) <<< 15;
     base_im = 36'(a_hold_im) <<< 15;

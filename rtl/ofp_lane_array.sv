@@ -14,8 +14,8 @@ module ofp_lane_array #(
   input  logic [1:0]                lane1_b_sel,
   input  logic [1:0]                lane0_a_sel,
   input  logic [1:0]                lane1_a_sel,
-  input  logic [1:0]                lane0_twiddle_sel,
-  input  logic [1:0]                lane1_twiddle_sel,
+  input  logic [2:0]                lane0_twiddle_sel,
+  input  logic [2:0]                lane1_twiddle_sel,
   input  logic [1:0]                lane0_shift,
   input  logic [1:0]                lane1_shift,
 
@@ -66,20 +66,25 @@ module ofp_lane_array #(
     end
   end
 
-  // twiddle select: {quadrant, half}
-  function automatic logic [32:0] twiddle(input logic [63:0] data, input logic [1:0] sel);
+  // twiddle select: {unit, quadrant, half}
+  // W^0 is taken as exactly 2^15, held as -2^15 with every product negated, because the table's
+  // 32767 would round each butterfly by the sign of b and bias the results at the best lag
+  function automatic logic [33:0] twiddle(input logic [63:0] data, input logic [2:0] sel);
     logic [31:0] pair;
     pair = sel[0] ? data[63:32] : data[31:0];
+    if (sel[2]) begin
+      pair = 32'h0000_8000;
+    end
     if (sel[1]) begin
-      twiddle = {1'b1, pair[15:0], pair[31:16]};
+      twiddle = {sel[2], 1'b1, pair[15:0], pair[31:16]};
     end else begin
-      twiddle = {1'b0, pair};
+      twiddle = {sel[2], 1'b0, pair};
     end
   endfunction
 
-  logic [32:0] lane0_twiddle;
-  logic [32:0] lane1_twiddle;
-  logic [32:0] split_twiddle;
+  logic [33:0] lane0_twiddle;
+  logic [33:0] lane1_twiddle;
+  logic [33:0] split_twiddle;
 
   assign lane0_twiddle = twiddle(twd_rdata, lane0_twiddle_sel);
   assign lane1_twiddle = (fft_mode == MODE_SPLIT) ? split_twiddle : twiddle(twd_rdata, lane1_twiddle_sel);
@@ -117,6 +122,7 @@ module ofp_lane_array #(
   logic [15:0]        op_w_im [LANES];
   logic [15:0]        op_w_alt [LANES];
   logic [2:0]         op_neg [LANES];
+  logic               op_neg_0 [LANES];
   logic signed [16:0] op_a_re [LANES];
   logic signed [16:0] op_a_im [LANES];
   logic               op_split [LANES];
@@ -144,6 +150,7 @@ module ofp_lane_array #(
       op_w_im[l] = bin_w[32 * l + 16 +: 16];
       op_w_alt[l] = bin_w[32 * l +: 16];
       op_neg[l] = bin_neg[3 * l +: 3];
+      op_neg_0[l] = 1'b0;
       op_a_re[l] = '0;
       op_a_im[l] = '0;
       op_split[l] = 1'b0;
@@ -165,7 +172,8 @@ module ofp_lane_array #(
         {op_b_im[0], op_b_re[0]} = chan_word[lane0_b_sel];
         {op_w_im[0], op_w_re[0]} = lane0_twiddle[31:0];
         op_w_alt[0] = lane0_twiddle[15:0];
-        op_neg[0] = {1'b0, lane0_twiddle[32], !lane0_twiddle[32]};
+        op_neg[0] = {1'b0, lane0_twiddle[32], !lane0_twiddle[32]} ^ {3{lane0_twiddle[33]}};
+        op_neg_0[0] = lane0_twiddle[33];
         op_a_re[0] = 17'(signed'(chan_word[lane0_a_sel][15:0]));
         op_a_im[0] = 17'(signed'(chan_word[lane0_a_sel][31:16]));
         op_shift[0] = lane0_shift;
@@ -174,11 +182,13 @@ module ofp_lane_array #(
         {op_b_re[0], op_b_im[0]} = chan_word[lane0_b_sel];
         {op_w_im[0], op_w_re[0]} = lane0_twiddle[31:0];
         op_w_alt[0] = lane0_twiddle[15:0];
-        op_neg[0] = {1'b1, lane0_twiddle[32], lane0_twiddle[32]};
+        op_neg[0] = {1'b1, lane0_twiddle[32], lane0_twiddle[32]} ^ {3{lane0_twiddle[33]}};
+        op_neg_0[0] = lane0_twiddle[33];
         {op_b_re[1], op_b_im[1]} = chan_word[lane1_b_sel];
         {op_w_im[1], op_w_re[1]} = lane1_twiddle[31:0];
         op_w_alt[1] = lane1_twiddle[15:0];
-        op_neg[1] = {1'b0, lane1_twiddle[32], !lane1_twiddle[32]};
+        op_neg[1] = {1'b0, lane1_twiddle[32], !lane1_twiddle[32]} ^ {3{lane1_twiddle[33]}};
+        op_neg_0[1] = lane1_twiddle[33];
         op_a_re[1] = split_e2_re;
         op_a_im[1] = split_e2_im;
         op_split[1] = 1'b1;
@@ -188,14 +198,16 @@ module ofp_lane_array #(
         {op_b_im[0], op_b_re[0]} = chan_word[lane0_b_sel];
         {op_w_im[0], op_w_re[0]} = lane0_twiddle[31:0];
         op_w_alt[0] = lane0_twiddle[15:0];
-        op_neg[0] = {1'b0, !lane0_twiddle[32], lane0_twiddle[32]};
+        op_neg[0] = {1'b0, !lane0_twiddle[32], lane0_twiddle[32]} ^ {3{lane0_twiddle[33]}};
+        op_neg_0[0] = lane0_twiddle[33];
         op_a_re[0] = 17'(signed'(chan_word[lane0_a_sel][15:0]));
         op_a_im[0] = 17'(signed'(chan_word[lane0_a_sel][31:16]));
         op_shift[0] = lane0_shift;
         {op_b_im[1], op_b_re[1]} = chan_word[lane1_b_sel];
         {op_w_im[1], op_w_re[1]} = lane1_twiddle[31:0];
         op_w_alt[1] = lane1_twiddle[15:0];
-        op_neg[1] = {1'b0, !lane1_twiddle[32], lane1_twiddle[32]};
+        op_neg[1] = {1'b0, !lane1_twiddle[32], lane1_twiddle[32]} ^ {3{lane1_twiddle[33]}};
+        op_neg_0[1] = lane1_twiddle[33];
         op_a_re[1] = 17'(signed'(chan_word[lane1_a_sel][15:0]));
         op_a_im[1] = 17'(signed'(chan_word[lane1_a_sel][31:16]));
         op_shift[1] = lane1_shift;
@@ -226,6 +238,7 @@ module ofp_lane_array #(
       .w_re        (op_w_re[l]),
       .w_im        (op_w_im[l]),
       .w_alt       (op_w_alt[l]),
+      .neg_0       (op_neg_0[l]),
       .neg_1       (op_neg[l][0]),
       .neg_2       (op_neg[l][1]),
       .neg_3       (op_neg[l][2]),
