@@ -154,6 +154,8 @@ module ofp #(
   logic [23:0] res_amp_b;
   logic [31:0] res_chi2;
   logic [3:0]  res_flags;
+  logic [4:0]  res_exp_forward;
+  logic [4:0]  res_exp_inverse;
 
   logic        cov_read;
   logic [8:0]  cov_addr;
@@ -231,8 +233,8 @@ module ofp #(
     .m01             (m01),
     .m11             (m11),
     .busy            (busy),
-    .exp_forward     (exp_forward),
-    .exp_inverse     (exp_inverse),
+    .exp_forward     (res_exp_forward),
+    .exp_inverse     (res_exp_inverse),
     .bin_sat         (res_flags[2]),
     .cov_read        (cov_read),
     .cov_addr        (cov_addr),
@@ -601,7 +603,9 @@ module ofp #(
     .res_amp_a       (res_amp_a),
     .res_amp_b       (res_amp_b),
     .res_chi2        (res_chi2),
-    .res_flags       (res_flags)
+    .res_flags       (res_flags),
+    .res_exp_forward (res_exp_forward),
+    .res_exp_inverse (res_exp_inverse)
   );
 
   // event stream

@@ -37,7 +37,9 @@ module ofp_lag (
   output logic [23:0]        res_amp_a,
   output logic [23:0]        res_amp_b,
   output logic [31:0]        res_chi2,
-  output logic [3:0]         res_flags
+  output logic [3:0]         res_flags,
+  output logic [4:0]         res_exp_forward,
+  output logic [4:0]         res_exp_inverse
 );
 
   typedef enum logic [2:0] {
@@ -362,8 +364,12 @@ module ofp_lag (
       res_amp_b <= '0;
       res_chi2 <= '0;
       res_flags <= '0;
+      res_exp_forward <= '0;
+      res_exp_inverse <= '0;
     end else if (state == RESULT && !res_valid) begin
       res_valid <= 1'b1;
+      res_exp_forward <= exp_forward;
+      res_exp_inverse <= exp_inverse;
       if (window_empty) begin
         res_lag <= '0;
         res_amp_a <= '0;

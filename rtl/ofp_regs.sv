@@ -245,14 +245,11 @@ module ofp_regs (
     .gated_clk   (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      bridge_rdata <= '0;
-      bridge_error <= 1'b0;
-    end else begin
-      bridge_rdata <= response_data;
-      bridge_error <= refused && state == ACCESS;
-    end
+  // response registers have no reset, because hclk sees rst_core_n two edges late and may still
+  // take the response of a finished request
+  always_ff @(posedge response_clk) begin
+    bridge_rdata <= response_data;
+    bridge_error <= refused && state == ACCESS;
   end
 
   // control and configuration
