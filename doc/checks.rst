@@ -130,9 +130,8 @@ and the others). An enable that is 1 or unknown fails the run.
 database) adds four capture cycles after the shift. Before each, the chains
 are filled with zeros, ones, alternating bits or random bits, and then scan_en
 is 0 for one cycle while scan_mode stays 1. The enables must stay off in that
-capture cycle too. The present RTL does not read scan_mode, so the wrappers
-enable the macros whenever scan_en is 0, and this check fails. It is kept out
-of CI until the RTL gives scan_mode that function.
+capture cycle too, which holds because every SRAM wrapper gates its macro
+enable with scan_mode. CI runs this check.
 
 =================================================  ======================================================
 input                                              result
@@ -144,13 +143,16 @@ its netlist with SCE of one hclk flop tied to 0    fail, ``chain 6: pattern afte
 a development database with 1,489 scan flops,      fail at the trace, ``chain 6: 95 flops`` and
 one SCD pin moved to skip a flop                   ``1488 flops on chains, but the netlist holds 1489``
 the same with SCE of one flop tied to 0            fail, ``the pattern never reached scan_out[6]``
-a placed database of the present RTL, 5,788        pass, chains of 859 and 860 flops on clk_core, 89 and
-scan flops, with the SRAM enable check             542, enables checked at 936 edges, none on
+a placed database whose SRAM wrappers gate the     pass, chains of 859 and 860 flops on clk_core, 89 and
+enables with scan_en alone, 5,788 scan flops,      542, enables checked at 936 edges, none on
+with the SRAM enable check
 the same netlist with ``--capture``                fail, ``SRAM enables 1111100000 at 106380.0 ns with
                                                    scan_mode 1 and scan_en 0`` after the zero fill (record
                                                    buffer and the four channel buffers), the same after
                                                    the ones fill, ``0111100000`` after the alternating
                                                    fill, none after the random fill
+final netlist of release 1.1, with ``--capture``   pass, chains of 865 and 866 flops on clk_core, 89 and
+                                                   542, no SRAM enable at 1 on 4,414 edges
 =================================================  ======================================================
 
 Clock insertion and skew

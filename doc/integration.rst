@@ -80,7 +80,8 @@ west         scan_mode, scan_en, scan_in[7:0],          Metal3    x 0, y 842.94 
 west         hresetn, hclk, ahb_hsel, ahb_htrans[1:0],  Metal3    x 0, y 1,481.76 to 1,672.86
              ahb_hwrite, ahb_hsize[2:0], ahb_hready,
              ahb_haddr[15:0], ahb_hwdata[31:0],
-             ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
+             ahb_hrdata[31:0], ahb_hreadyout,
+             ahb_hresp
 south        clk_core, rst_core_n                       Metal2    y 0, x 939.36 and 948.96
 south        evt_ready, evt_valid, evt_data[63:0]       Metal2    y 0, x 1,935.36 to 2,496.96
 notch south  clk_smp, rst_smp_n, smp_valid, smp_start,  Metal2    y 1,084.86, x 1,541.28 to
@@ -237,23 +238,26 @@ The block has eight scan chains of multiplexed scan flops. A chain stays in
 one clock domain, so no lockup latch is needed. In shift, scan_en and
 scan_mode are 1 and all three clocks run at 25 MHz. In func both are 0.
 scan_en selects the scan input of every flop and opens every clock gate
-through its test enable. scan_mode is not read by the RTL, and it is kept for
-the chip's test controller.
+through its test enable. scan_mode holds the enable of every SRAM off. The
+chip's test controller must hold scan_mode at 1 for the whole test, capture
+cycles included, so that no capture cycle reads or writes a macro.
 
 =======  ========  ==============================  ===================
 chain    clock     ports                           flops
 =======  ========  ==============================  ===================
-0 to 5   clk_core  scan_in[0..5], scan_out[0..5]   859 or 860 each
+0 to 5   clk_core  scan_in[0..5], scan_out[0..5]   865 or 866 each
 6        hclk      scan_in[6], scan_out[6]         89
 7        clk_smp   scan_in[7], scan_out[7]         542
 =======  ========  ==============================  ===================
 
-The chains hold all 5,788 scan flops. They are stitched after placement by
-location, and the clk_core flops are dealt in equal stretches to chains 0 to
-5. A chain never ends on a synchronizer's first stage. scripts/scan_shift.sh
-traces every chain of the final netlist and shifts a pattern through it in
-simulation, and on this build each pattern arrived at scan_out after exactly
-the chain's length. At 25 MHz the longest chain shifts in 34.4 us.
+The chain lengths are those of release 1.1's final netlist, whose chains hold
+all 5,822 scan flops. They are stitched after placement by location, and the
+clk_core flops are dealt in equal stretches to chains 0 to 5. A chain never
+ends on a synchronizer's first stage. scripts/scan_shift.sh traces every
+chain of the final netlist and shifts a pattern through it in simulation. On
+this build each pattern arrived at scan_out after exactly the chain's length,
+and no SRAM enable was 1 in the capture cycles. At 25 MHz the longest chain
+shifts in 34.6 us.
 
 Long-life grade
 ---------------
@@ -298,26 +302,27 @@ the kit's Liberty and sets the derates of grade.tcl.
 Sign-off status
 ---------------
 
-The block is not signed off. ``make signoff`` of run 2026-12-24-detour ended
-SIGNOFF PASS with 30 checks passed, and its own clock routing report fails
-(doc/release.rst).
+The block is not signed off. The size check fails against the planned 32,000
+cells (specification, Lane count), and so does the clock routing report
+(doc/release.rst). The other checks of ``make signoff`` passed in run
+2026-12-24-detour.
 
-================================  ======================================================
-item                              result
-================================  ======================================================
-routing, LVS, DRC, antennas,      passed
-parasitics
-power, ir                         passed, 35.66 mW and 0.119%
-rebuilt                           passed, committed LEF and Liberty equal the build
-setup and hold, every mode and    passed, +0.197 ns and +0.095 ns
-corner
-clocks                            passed
-transition                        passed, no pin over its limit at any corner
-clk_core skew (own report)        passed, 0.597 ns
-clock routing rule                open, 1,318 exception shapes
-                                  (scripts/clock_route_report.tcl)
-DRC of density                    not checked, the block has no density fill
-================================  ======================================================
+=======================================  ======================================================
+item                                     result
+=======================================  ======================================================
+routing, LVS, DRC, antennas, parasitics  passed
+power, ir                                passed, 35.66 mW and 0.119%
+rebuilt                                  passed, committed LEF and Liberty equal the build
+setup and hold, every mode and corner    passed, +0.197 ns and +0.095 ns
+clocks                                   passed
+transition                               passed, no pin over its limit at any corner
+clk_core skew (own report)               passed, 0.597 ns
+size                                     fails, 56,570 synthesized instances against at most
+                                         48,000
+clock routing rule                       open, 1,318 exception shapes
+                                         (scripts/clock_route_report.tcl)
+DRC of density                           not checked, the block has no density fill
+=======================================  ======================================================
 
 The GDS contains no metal or active density fill, which the chip must add
 before its own DRC.

@@ -55,22 +55,31 @@ Record word n holds sample n of all four channels.
 The record buffer holds one record being copied and one record being
 filled. Its state decides what happens to an arriving sample.
 
-======================  ====================  =====================================
-state                   arriving sample       outcome
-======================  ====================  =====================================
-empty                   with smp_start        starts a record at word 0
-empty, or after a       without smp_start     discarded, NOSTART_COUNT + 1
-record's 512th sample
-filling                 without smp_start     written to the next word, the record
-                                              is complete after word 511
-filling                 with smp_start        partial record dropped,
-                                              TRUNC_COUNT + 1, new record at word 0
-complete, not copied    with smp_start        discarded with its record,
-                                              DISCARD_COUNT + 1 once
-discarding              without smp_start     discarded, not counted
-copying                 with smp_start        starts a record at word 0 behind
-                                              the copy
-======================  ====================  =====================================
++-----------------------+-------------------+---------------------------------------+
+| state                 | arriving sample   | outcome                               |
++=======================+===================+=======================================+
+| empty                 | with smp_start    | starts a record at word 0             |
++-----------------------+-------------------+---------------------------------------+
+| empty, or after a     | without smp_start | discarded, NOSTART_COUNT + 1          |
+| record's 512th sample |                   |                                       |
++-----------------------+-------------------+---------------------------------------+
+| filling               | without smp_start | written to the next word, the record  |
+|                       |                   | is complete after word 511            |
++-----------------------+-------------------+---------------------------------------+
+| filling               | with smp_start    | partial record dropped,               |
+|                       |                   | TRUNC_COUNT + 1, new record at word 0 |
++-----------------------+-------------------+---------------------------------------+
+| complete, not copied  | with smp_start    | discarded with its record,            |
+|                       |                   | DISCARD_COUNT + 1 once                |
++-----------------------+-------------------+---------------------------------------+
+| discarding (from a    | without smp_start | discarded, not counted                |
+| discarded start until |                   |                                       |
+| the next smp_start or |                   |                                       |
+| rst_smp_n)            |                   |                                       |
++-----------------------+-------------------+---------------------------------------+
+| copying               | with smp_start    | starts a record at word 0 behind      |
+|                       |                   | the copy                              |
++-----------------------+-------------------+---------------------------------------+
 
 Samples written to the record buffer take its port ahead of copy reads, except
 that the copy's read of word 0 is issued before any write of a record that
@@ -138,7 +147,7 @@ offset   name            type  bits
 0x0004   CTRL            RW    0 ENABLE: start events on complete records
 0x0008   STATUS          RO    0 BUSY: an event is in progress;
                                 1 RECORD: a complete record waits;
-                                2 BIN_SAT of the last result
+                                2 BIN_SAT: bin_sat of the last result
 0x000C   SHIFTS          RW    5:0 WHITEN_SHIFT, 11:6 CORR_SHIFT,
                                 17:12 CHI_ALIGN_SHIFT, 23:18 AMP_SHIFT,
                                 29:24 CHI_OUT_SHIFT
@@ -149,8 +158,8 @@ offset   name            type  bits
 0x0020   TRUNC_COUNT     RC    15:0 truncated records, saturates
 0x0024   DISCARD_COUNT   RC    15:0 discarded records, saturates
 0x0028   NOSTART_COUNT   RC    15:0 samples without a start, saturates
-0x002C   EXPONENTS       RO    4:0 forward exponent E, 12:8 inverse exponent
-                                of the last event
+0x002C   EXPONENTS       RO    4:0 forward exponent E, 12:8 inverse exponent,
+                                both of the last result
 =======  ==============  ====  ================================================
 
 RC counters are cleared by any write. An increment in the same cycle as the
@@ -188,6 +197,8 @@ rst_core_n  Sequencer idle, CTRL.ENABLE 0, registers and counters cleared,
             ENABLE is set. In the hclk domain, NONSEQ and SEQ get ERROR until
             three hclk cycles after the release. In the clk_smp domain,
             samples are discarded uncounted until three clk_smp cycles after
+            the release. When hresetn or rst_smp_n was also low, that port
+            can accept these transfers or samples, and they are served after
             the release.
 hresetn     AHB front end idle, a transfer in progress is abandoned. A
             request already passed to clk_core completes there; its response

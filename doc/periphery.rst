@@ -204,6 +204,11 @@ while CTRL.ENABLE or busy is 1) change nothing and answer with
 bridge_error. Writes to the read-only registers ID, STATUS, EVENT_COUNT and
 EXPONENTS are ignored and answered OKAY.
 
+The response registers bridge_rdata and bridge_error have no reset either and
+keep their value through rst_core_n. hclk sees that reset only two hclk edges
+later, so a clear in the last two hclk cycles of an access would end it OKAY
+with data 0.
+
 A register transfer has 8 or 9 wait states and a table read one more,
 depending on the phase between hclk and clk_core.
 
@@ -305,4 +310,6 @@ registers, the configuration registers and counters in ofp_regs, the
 response register, the record and copy address counters, the event output
 registers and every SRAM read register. The gate test input is scan_en, so
 every bank shifts in scan. The SRAM wrappers hold A_MEN, A_WEN and A_REN
-low while scan_en is 1.
+low while scan_mode is 1, so that neither a shift nor a capture cycle reaches
+a macro. The chip's test controller must hold scan_mode at 1 for the whole
+test, capture cycles included.

@@ -284,9 +284,10 @@ hclk       20.0 ns    0.600 ns             AHB-Lite front end
 clk_smp    50.0 ns    1.500 ns             sample capture, FIFO write side
 =========  =========  ===================  ===========================================
 
-The three clocks are asynchronous to each other. Hold uncertainty is
-0.050 ns. clk_core is timed at the slow corner (1.08 V, 125 C) for setup, and
-hold is also checked at the fast corner.
+The three clocks are asynchronous to each other. Each clock must stay within
+1% of its rated frequency, and the hold-offs and reset lengths are derived for
+these frequencies. Hold uncertainty is 0.050 ns. clk_core is timed at the slow
+corner (1.08 V, 125 C) for setup, and hold is also checked at the fast corner.
 
 Each clock has an active-low reset (rst_core_n, hresetn, rst_smp_n). It is
 asserted asynchronously and released synchronously to its own clock, as the
@@ -299,7 +300,7 @@ synchronized flag tells the local logic what to drop. No flop has its
 asynchronous clear driven by another domain's reset. Synchronized FIFO
 pointers and bridge requests pass two stages more than the reset flag, so a
 pointer or request changed by a reset is always blocked by the flag. The
-bridge address and data registers have no reset.
+bridge address, data and response registers have no reset.
 
 The effect of each reset is given in the Interface chapter, Resets. The
 points that matter for integration are the following.
