@@ -47,7 +47,9 @@ transform, the split and the inverse. A stored 32767 would make each
 product b * W^0 fall short of b * 2^15 by b, so that every rounding
 followed the sign of b and the errors added up at the best lag. For
 k = 128 to 255, W^k = wi(k-128) - j wr(k-128), which needs no rounding, so
-W^128 is exactly -j 2^15. The inverse uses the conjugate (wr, -wi). These
+W^128 is exactly -j 2^15. Note that round-half-up then adds a small positive
+bias that sums in the DC bin of the forward transform and in output 0 of the
+inverse (Model, Accuracy). The inverse uses the conjugate (wr, -wi). These
 negations are exact, so a table half of -32768 gives +32768, and the
 products stay exact.
 

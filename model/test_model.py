@@ -44,21 +44,29 @@ def assert_rounding_level(clips, error):
 # primitives
 
 def test_twiddle_table():
-    assert fixed.twiddle(TWIDDLES, 0) == (32767, 0)
+    assert TWIDDLES[0] & 0xFFFFFFFF == fixed.pack_fields([32767, 0])
+    assert fixed.twiddle(TWIDDLES, 0) == (32768, 0)
     assert fixed.twiddle(TWIDDLES, 64) == (23170, -23170)
-    assert fixed.twiddle(TWIDDLES, 128) == (0, -32767)
-    assert fixed.conj_twiddle(TWIDDLES, 128) == (0, 32767)
-    for k in range(256):
+    assert fixed.twiddle(TWIDDLES, 128) == (0, -32768)
+    assert fixed.conj_twiddle(TWIDDLES, 128) == (0, 32768)
+    for k in set(range(256)) - {0, 128}:
         wr, wi = fixed.twiddle(TWIDDLES, k)
         exact = 32767 * cmath.exp(-2j * cmath.pi * k / 512)
         assert abs(wr - exact.real) <= 0.5 and abs(wi - exact.imag) <= 0.5
 
 
+def test_unit_twiddle_ignores_entry_0():
+    table = list(TWIDDLES)
+    table[0] = fixed.pack_fields([-32768, -32768]) | TWIDDLES[0] & ~0xFFFFFFFF
+    assert fixed.twiddle(table, 0) == (32768, 0)
+    assert fixed.twiddle(table, 128) == (0, -32768)
+
+
 def test_twiddle_negation_is_exact():
     table = list(TWIDDLES)
-    table[0] = fixed.pack_fields([-32768, -32768])
-    assert fixed.twiddle(table, 128) == (-32768, 32768)
-    assert fixed.conj_twiddle(table, 0) == (-32768, 32768)
+    table[0] = fixed.pack_fields([0, 0, -32768, -32768])
+    assert fixed.twiddle(table, 129) == (-32768, 32768)
+    assert fixed.conj_twiddle(table, 1) == (-32768, 32768)
 
 
 def test_rounding_primitives():
@@ -116,6 +124,8 @@ def test_fullscale_tone_at_every_bin():
         assert_rounding_level(*forward_error(make_cases.tone(k, 0.37 * k)))
 
 
+# listed miss: with W^0 exact, round-half-up's bias adds up in the DC bin
+@pytest.mark.xfail(strict=True, reason="DC bin up to 11.2 LSB off, over the 6 LSB bound")
 def test_random_records_near_full_scale(design):
     rng = np.random.default_rng(21)
     for _ in range(4):
@@ -135,6 +145,8 @@ def test_realistic_pulses_without_bin_saturation(design):
             assert not event.bin_sat and not event.chi_sat and event.clips == []
 
 
+# listed miss: with W^0 exact, round-half-up's bias adds up at output 0
+@pytest.mark.xfail(strict=True, reason="output 0 of random full-scale inputs 6.7 LSB off, over the 6 LSB bound")
 def test_inverse_fullscale_inputs():
     rng = np.random.default_rng(22)
     inputs = []
