@@ -474,7 +474,8 @@ scan-ready netlist at the chosen LANES.
 
 RTL freeze is declared on the RTL of commit 7608132 (LANES = 3), which
 carries the one change after the first freeze on commit ae96010 (see `RTL
-change after freeze`_). The outline in flow/ofp/outline_frozen.tcl comes from
+change after freeze`_), and the frozen RTL is repaired on commit 53984c4
+(see `Repairs after freeze`_). The outline in flow/ofp/outline_frozen.tcl comes from
 the netlist of ae96010 and is kept. After freeze, an RTL change needs a
 reason from a report, a review or a failing test.
 
@@ -539,6 +540,33 @@ starting utilization                       51.99%           52.09%
 The butterfly cycles are those of the schedule (forward / inverse), which
 the change does not touch, and the butterfly check of ofp_fft_addr (at most
 8 cycles) held in all twelve bench runs.
+
+Repairs after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Three faults of the frozen RTL, each shown by a failing test, are repaired on
+commits d7b6ed0 and 53984c4. The outline is kept.
+
+=======================  ===================================================
+module                   change
+=======================  ===================================================
+ofp_fft_addr,            W^0 and W^128 are exact (Numerics, Twiddles). The
+ofp_lane_array,          twiddle index marks them, the operand selector
+ofp_lane                 feeds -2^15 and negates every product, and the
+                         lane has a fourth negate input for its first
+                         product. Reason: the lag sweep of the model's
+                         accuracy test (Model, Accuracy), template A at
+                         20,000 counts up to 0.223% low
+ofp_regs                 bridge_rdata and bridge_error have no reset.
+                         Reason: a core reset in the last two hclk cycles
+                         of an access ended it OKAY with 0 (bench)
+ofp_lag, ofp             EXPONENTS shows exponents registered with the
+                         result. Reason: reads between two results showed
+                         the running event (bench)
+=======================  ===================================================
+
+The bench runs and the event cycles (10,767) are unchanged, and the
+synthesized netlist grows from 56,570 to 56,891 instances.
 
 Routing channels
 ~~~~~~~~~~~~~~~~

@@ -74,13 +74,16 @@ plusargs                                          checks
 ``+test=resetmin +seed=8``                        Every reset at its minimum length of 400 ns, alone and
 ``+test=resetmin +seed=9 +period_ns=11.3``        together, from the start state and in mid-traffic, and
                                                   asserted in each cycle of an AHB register access and of
-                                                  the last sample's crossing into clk_core.
+                                                  the last sample's crossing into clk_core. rst_core_n
+                                                  swept over 0 to 440 ns after the address phase of an ID
+                                                  read, a CTRL read and a refused table write.
 ``+test=resetrandom +seed=12``                    hresetn alone, rst_smp_n alone, rst_core_n alone and all
 ``+test=resetrandom +seed=13 +period_ns=11.3``    three together, each at its minimum length and at a
                                                   random moment of traffic (extra_bench). See `Resets from
                                                   a random state`_.
 ``+test=cases +seed=10``                          Cases pulse_pair (back to back), exponents (one record
-                                                  at a time), fullscale, halves and copy_peaks.
+                                                  at a time, then back to back with EXPONENTS read
+                                                  throughout), fullscale, halves and copy_peaks.
 ``+test=window +seed=11``                         Cases window and window_empty, one record at a time.
 ================================================  ==========================================================
 
@@ -124,6 +127,15 @@ After a run or a case, the bench reads EVENT_COUNT, the three sample link
 counters, EXPONENTS (against exps.hex of the last result) and STATUS. A run
 that processes one record at a time checks EXPONENTS and STATUS.BIN_SAT after
 every result.
+
+Run cases then streams case exponents once more, with each record sent so that
+its event starts as soon as the previous result has entered the output
+register, and reads EXPONENTS back to back from the arrival of result 0 until
+four reads after the last result. A read that ends before result r+1 appears
+on the event stream must give line r of exps.hex, and a read that begins
+after it must give line r+1. A read that spans the arrival may give either.
+The case must hold two consecutive records with different exponents, because
+a register that shows the running event's exponents is otherwise not seen.
 
 Assertions
 ----------
@@ -245,6 +257,9 @@ for ``+test=resets +seed=7``).
    * - rst_core_n in each hclk cycle of a register access (bridge)
      - resetmin
      - ``SHIFTS after rst_core_n in cycle N``, ``access after rst_core_n in cycle N``
+   * - rst_core_n 0 to 440 ns after the address phase of an ID read, a CTRL read or a refused table write (bridge response)
+     - resetmin (seeds 8 and 9)
+     - ``ID read with rst_core_n 0 to 440 ns after its address phase: N of 220 ended wrongly``, and the same for the CTRL read and the refused table write
    * - rst_core_n in each of 8 clk_core cycles after a record's last sample (sample FIFO)
      - resetmin
      - ``STATUS after rst_core_n in cycle N of the last sample`` and the counters
@@ -262,6 +277,19 @@ After rst_core_n the Interface chapter allows ERROR for three hclk cycles and
 the discarding of samples for three clk_smp cycles, so the first register
 access after it is made in the fourth hclk cycle and the first record starts
 in the fourth clk_smp cycle.
+
+Run resetmin also asserts rst_core_n alone at an offset after the hclk edge
+that samples the address phase of a single access, with every reset released
+and the bus idle before it. Access k is cut 2k ns plus a fraction of 2 ns
+drawn from ``+seed`` after its address phase, for k = 0 to 219, so the 220
+accesses of each kind span 0 to 440 ns. The kinds are a read of ID, a read of
+CTRL and a table write. CTRL is written with 1 before the last two, because
+each reset clears it, so the table write is refused. Every access must end
+with the two-cycle ERROR or with its own response, which is ID 0x4F465031,
+CTRL 1 with OKAY, and ERROR for the table write. The offsets that matter are
+the two hclk cycles before the edge at which the acknowledge is seen (120 to
+160 ns at the default clocks). hclk sees the reset two edges late there, so it
+still takes the answer that the core gave before the reset.
 
 The design has no event FIFO. The event stream is driven in clk_core by the
 output register and the skid stage of beat 1, so no reset crosses a clock
@@ -347,14 +375,36 @@ WHITEN_SHIFT not reset         ``SHIFTS after rst_core_n: read 0x000c gave 0x000
                                0x00000000`` and the same after all three resets
 =============================  =================================================================
 
+The access sweep of run resetmin and the streamed exponents of run cases were
+also built on the RTL of commit 343ec99, and run with that commit's cases.
+There bridge_rdata and bridge_error were cleared by rst_core_n, and EXPONENTS
+showed the block exponent unit directly. Every other check of the three runs
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - run
+     - RTL of commit 343ec99
+     - RTL of commit 1721ab3
+   * - test=resetmin,seed=8
+     - ``ID read with rst_core_n 0 to 440 ns after its address phase: 20 of 220 ended wrongly, from 120.0 to 158.8 ns, the first with OKAY with 0x00000000``, and 20 of 220 for the CTRL read and for the refused table write
+     - ``BENCH PASS``, 60 ID reads, 60 CTRL reads and 220 table writes ended with ERROR
+   * - test=resetmin,seed=9,period_ns=11.3
+     - 19, 20 and 20 of 220 ended OKAY with 0x00000000, from 120.1 to 193.4 ns
+     - ``BENCH PASS``, 76, 67 and 220 ended with ERROR
+   * - test=cases,seed=10
+     - ``EXPONENTS between results 0 and 1 of case exponents streamed: 239 of 469 reads wrong, the first 0x00000007 at 47.8 us before result 1, expected 0x00000206``, and 240 of 467 between results 1 and 2
+     - ``BENCH PASS``, 940 reads
+
 Misses
 ------
 
-The capture check of the scan bench (``make scan_capture``, Checks chapter)
-fails on the present RTL. With scan_mode at 1 and scan_en at 0 the record
-buffer and the four channel buffers are enabled in the capture cycle, because
-the SRAM wrappers take only scan_en as their test input. The Interface chapter
-(Modes) holds the SRAM enables off whenever scan_mode is 1.
+The bench holds scan_mode at 0, so it does not see the SRAM enables held off
+in scan. Every SRAM wrapper holds its macro enable off while scan_mode is 1,
+and the capture check of the scan bench (``make scan_capture``, Checks
+chapter), which CI runs on the placed database, covers the capture cycles.
 
 The following are not tested by the bench:
 
@@ -379,8 +429,8 @@ allowed one and prints which it saw.
   either completes the record, whose result must then match, or drops it with
   TRUNC_COUNT 1.
 - hresetn during a register write leaves the old or the new value.
-- rst_core_n during an AHB access may end it with OKAY or ERROR, but it must
-  end.
+- rst_core_n during an AHB access may end it with ERROR or with the access's
+  own response, but it must end.
 - When all three resets are asserted together during a partial record,
   TRUNC_COUNT may read 0 or 1 afterwards.
 - A write to ID, STATUS, EVENT_COUNT or EXPONENTS may get either response,

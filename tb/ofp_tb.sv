@@ -1144,6 +1144,68 @@ module ofp_tb;
     end
   endtask
 
+  // one access with rst_core_n asserted a given time after the edge that samples its address phase
+  task automatic reset_into_access(int kind, real offset, output bit right, output string ending);
+    logic [15:0] address;
+    logic [31:0] want;
+    logic [31:0] seen;
+    logic error;
+    logic done;
+    real asserted;
+    address = kind == 0 ? ADDR_ID : kind == 1 ? ADDR_CTRL : BASE_TPL_A + 16'h10;
+    want = kind == 0 ? ID_VALUE : 32'h1;
+    if (kind != 0) reg_write(ADDR_CTRL, 1);
+
+    // the bus is idle, so the first edge of both branches samples the address phase
+    @(posedge hclk);
+    fork
+      ahb_single(kind == 2, address, 32'hA5A5_0F0F, 3'd2, seen, error, done);
+      begin
+        @(posedge hclk);
+        #(offset);
+        asserted = $realtime;
+        rst_core_n = 0;
+      end
+    join
+    core_reset_release(asserted);
+    repeat (3) @(posedge hclk);
+
+    ending = !done ? "no response" : error ? "ERROR" : $sformatf("OKAY with 0x%08h", seen);
+    right = done && (error || (kind != 2 && seen === want));
+  endtask
+
+  task automatic reset_sweep(int kind);
+    string label;
+    string ending;
+    string first_wrong;
+    bit right;
+    real offset;
+    real first_offset;
+    real last_offset;
+    int wrong;
+    int errors;
+    label = kind == 0 ? "ID read" : kind == 1 ? "CTRL read" : "refused table write";
+    wrong = 0;
+    errors = 0;
+    for (int step = 0; step < 220; step++) begin
+      offset = 2.0 * (real'(step) + random_fraction());
+      reset_into_access(kind, offset, right, ending);
+      if (ending == "ERROR") errors++;
+      if (!right) begin
+        if (wrong == 0) begin
+          first_wrong = ending;
+          first_offset = offset;
+        end
+        last_offset = offset;
+        wrong++;
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("%s with rst_core_n 0 to 440 ns after its address phase: %0d of 220 ended wrongly, from %0.1f to %0.1f ns, the first with %s",
+                     label, wrong, first_offset, last_offset, first_wrong));
+    note($sformatf("%s with rst_core_n 0 to 440 ns after its address phase: %0d ERROR, %0d other endings", label, errors, 220 - errors));
+  endtask
+
   task automatic test_resetmin();
     logic [31:0] value;
     logic [31:0] seen;
@@ -1181,6 +1243,9 @@ module ofp_tb;
       reg_write(ADDR_SHIFTS, 32'h0400_0000 | cycle);
       reg_expect(ADDR_SHIFTS, 32'h0400_0000 | cycle, $sformatf("access after rst_core_n in cycle %0d", cycle));
     end
+
+    // rst_core_n swept over an access in steps of about 2 ns
+    for (int kind = 0; kind < 3; kind++) reset_sweep(kind);
 
     // rst_core_n in each cycle of the last sample's crossing
     for (int cycle = 0; cycle < 8; cycle++) begin
@@ -1429,6 +1494,75 @@ module ofp_tb;
     end
   endtask
 
+  // EXPONENTS read back to back while the records of the case follow each other
+  task automatic exponents_streamed();
+    int base;
+    int last;
+    int now;
+    int after_last;
+    longint limit;
+    bit changes;
+    logic [31:0] seen;
+    logic error;
+    logic done;
+    int reads [MAX_RECORDS];
+    int wrong [MAX_RECORDS];
+    logic [31:0] wrong_value [MAX_RECORDS];
+    real wrong_at [MAX_RECORDS];
+    real presented_at [MAX_RECORDS];
+    changes = 0;
+    for (int r = 0; r + 1 < record_count; r++) if (exps[r] !== exps[r + 1]) changes = 1;
+    if (!changes) fail($sformatf("case %s has no two consecutive records with different exponents", case_name));
+    foreach (reads[r]) begin
+      reads[r] = 0;
+      wrong[r] = 0;
+    end
+
+    for (int r = 0; r < record_count; r++) expect_record(r);
+    base = results_presented;
+    limit = core_cycle + 40000 * (record_count + 1);
+    fork
+      stream_records(0, record_count, 40);
+      for (int r = 0; r < record_count; r++) begin
+        wait (results_presented > base + r);
+        presented_at[r] = $realtime;
+      end
+      begin
+        wait (results_presented > base);
+        after_last = 0;
+        while (after_last < 4 && core_cycle < limit) begin
+          last = results_presented - base - 1;
+          ahb_single(0, ADDR_EXPONENTS, 0, 3'd2, seen, error, done);
+          now = results_presented - base - 1;
+
+          // a read that spans the arrival of a result may give either value
+          reads[last]++;
+          if (!done || error || (seen !== exps[last] && seen !== exps[now])) begin
+            if (wrong[last] == 0) begin
+              wrong_value[last] = seen;
+              wrong_at[last] = $realtime;
+            end
+            wrong[last]++;
+          end
+          if (last == record_count - 1) after_last++;
+        end
+      end
+    join
+    wait_results($sformatf("case %s streamed", case_name));
+    wait_idle($sformatf("case %s streamed", case_name));
+
+    for (int r = 0; r < record_count; r++) begin
+      if (wrong[r] == 0) continue;
+      if (r + 1 < record_count)
+        fail($sformatf("EXPONENTS between results %0d and %0d of case %s streamed: %0d of %0d reads wrong, the first 0x%08h at %0.1f us before result %0d, expected 0x%08h",
+                       r, r + 1, case_name, wrong[r], reads[r], wrong_value[r], (presented_at[r + 1] - wrong_at[r]) / 1000.0, r + 1, exps[r]));
+      else
+        fail($sformatf("EXPONENTS after the last result of case %s streamed: %0d of %0d reads wrong, the first 0x%08h, expected 0x%08h",
+                       case_name, wrong[r], reads[r], wrong_value[r], exps[r]));
+    end
+    note($sformatf("EXPONENTS read %0d times while case %s streamed", reads.sum(), case_name));
+  endtask
+
   task automatic test_cases();
     power_up(500);
     run_case("pulse_pair", 0);
@@ -1440,6 +1574,7 @@ module ofp_tb;
     run_case("exponents", 1);
     if (record_count >= 3 && (expected[0] !== expected[4] || expected[1][63:16] !== expected[5][63:16]))
       fail("case exponents: the expected results of records 0 and 2 differ");
+    exponents_streamed();
 
     run_case("fullscale", 0);
     run_case("halves", 1);
