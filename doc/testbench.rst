@@ -489,13 +489,13 @@ Split negation
 ~~~~~~~~~~~~~~
 
 Let P be the peak of rank 7's outputs of a channel and s = s(P). E2 and O2
-have halves of at most 2P. With the expected twiddle table |W| stays below
-2^15, so the halves of T / 2^15 are at most |O2|, which is at most
-2 sqrt(2) P. Every half of V is then at most (2 + 2 sqrt(2)) P / 2^(1+s)
-plus rounding. The shift rule keeps P / 2^s at or below 8192, so |V| stays
-below 19,778. Any other table contents give halves of T / 2^15 of at most
-4P, because each twiddle half is at most 2^15 in magnitude, and |V| stays
-below 24,578. The input 0x8000 of the saturating negation is not reached
+have halves of at most 2P. With the expected twiddle table and the exact
+W^0, ``|W|`` is at most 2^15, so the halves of T / 2^15 are at most ``|O2|``,
+which is at most 2 sqrt(2) P. Every half of V is then at most
+(2 + 2 sqrt(2)) P / 2^(1+s) plus rounding. The shift rule keeps P / 2^s at
+or below 8192, so ``|V|`` stays below 19,778. Any other table contents give halves of T / 2^15 of at most
+4P, because each twiddle half is at most 2^15 in magnitude, and ``|V|``
+stays below 24,578. The input 0x8000 of the saturating negation is not reached
 in either case.
 
 Lane carry row
