@@ -174,14 +174,14 @@ bin q - 1 (q = 2 to 257). Job n of a slot runs on lane n mod LANES in step
 floor(n / LANES), and jobs 4g to 4g + 3 form group g, with term d = n mod 4
 being channel d.
 
-======  =========================  ========================  =========
-group   b                          w                         products
-======  =========================  ========================  =========
-0 to 3  X'_d of bin q              C_gd (conjugate if g > d)  complex
-4       Y16_d of bin q - 1         S_ad                      conjugate
-5       Y16_d of bin q - 1         S_bd                      conjugate
-6       X'_d of bin q - 1          Y16_d of bin q - 1        dot
-======  =========================  ========================  =========
+======  =========================  ==========================  =========
+group   b                          w                           products
+======  =========================  ==========================  =========
+0 to 3  X'_d of bin q              C_gd (conjugate if g > d)   complex
+4       Y16_d of bin q - 1         S_ad                        conjugate
+5       Y16_d of bin q - 1         S_bd                        conjugate
+6       X'_d of bin q - 1          Y16_d of bin q - 1          dot
+======  =========================  ==========================  =========
 
 The memories are read one slot ahead:
 

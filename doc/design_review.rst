@@ -231,7 +231,7 @@ before sign-off.
        lanes, 9,993 at four and 11,799 at two.
 
 Some lesser points were settled in the specification without a change to the
-architecture. They are the twiddle W^0 (32767 + j0), the packing of the
+architecture. They are the twiddle W^0 (exactly 1), the packing of the
 result beats, the width and saturation of the sample link counters, evt_valid
 when rst_core_n is asserted during a transfer, and the number of hclk cycles
 after a core reset during which ERROR is still returned.

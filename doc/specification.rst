@@ -133,7 +133,7 @@ quantity                   format
 =========================  ===================================================
 sample                     16-bit two's complement
 channel buffer word        complex, 16-bit real and imaginary halves
-twiddle                    Q1.15 complex, W^0 stored as 32767 + j0
+twiddle                    Q1.15 complex, W^0 exactly 1 (table entry 0 unread)
 covariance, templates      16-bit halves, scale set by software
 M00, M01, M11              16 bits, scale set by software
 block exponent             5 bits, one for each channel and one for the
