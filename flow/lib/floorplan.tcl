@@ -143,6 +143,33 @@ proc place_pin_row {names layer from to inward pitch_tracks} {
     }
 }
 
+# A placed pin made deeper, from its edge of the outline in the given inward direction (N E S W, as
+# place_pin_row); its edge and width stay.
+proc deepen_pin {name depth inward} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+        error "no single placed pin $name"
+    }
+    set boxes [[lindex [$bterm getBPins] 0] getBoxes]
+    if {[llength $boxes] != 1} {
+        error "pin $name has [llength $boxes] shapes"
+    }
+    set box [lindex $boxes 0]
+    set layer [[$box getTechLayer] getName]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] x0 y0 x1 y1
+    switch $inward {
+        N {set location [list [expr {($x0 + $x1) / 2.0}] [expr {$y0 + $depth / 2.0}]]}
+        S {set location [list [expr {($x0 + $x1) / 2.0}] [expr {$y1 - $depth / 2.0}]]}
+        E {set location [list [expr {$x0 + $depth / 2.0}] [expr {($y0 + $y1) / 2.0}]]}
+        W {set location [list [expr {$x1 - $depth / 2.0}] [expr {($y0 + $y1) / 2.0}]]}
+        default {error "inward must be N, E, S or W, not $inward"}
+    }
+    set size [expr {$inward in {N S} ? [list [expr {$x1 - $x0}] $depth] : [list $depth [expr {$y1 - $y0}]]}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+}
+
 # ports of each named bus or scalar, in bit order
 proc ports_matching {args} {
     set result {}

@@ -125,6 +125,10 @@ if {$end_x > $record_x0 - $macro_halo} {
     error "notch south edge pins run into the record buffer"
 }
 place_pin_row $notch_south_ports $pin_layer_vertical [list $corner_x $notch_y] [list $end_x $notch_y] S $pin_pitch_tracks
+# The clock pin reaches 2 um into the core, so that the via stack from it to the clock layers
+# (Metal4, Metal5) stands clear of the notch's obstruction; on a pin of 0.72 um the Metal4 landing
+# broke the spacing to it, and clk_smp was left to the signal route.
+deepen_pin clk_smp $clock_pin_depth S
 set notch_west_ports [lrange [ports_matching smp_data] 32 63]
 set corner_y [expr {$notch_y + $pin_corner_clearance}]
 set end_y [packed_row_end $corner_y [llength $notch_west_ports] $track_pitch_y]

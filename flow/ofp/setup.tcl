@@ -58,6 +58,7 @@ set channel_min 120.0
 set clock_gap 120.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
+set clock_pin_depth 2.0
 set pin_pitch_tracks 2
 set pin_corner_clearance 20.0
 
