@@ -188,11 +188,14 @@ tracks over their pins:
 3. Antenna rounds as in the route stage, then, where faults remain, one more
    detailed route with every signal layer open, after the nets at the faults
    lose their wires. A net still at a fault then loses its wire again and is
-   left to the route stage, which routes it with the signals. In the run of
-   commit 536d2a1 this was the clk_smp port net: its pin is a Metal2 pin on
-   the notch edge, and every Metal4 landing at it stood within the rule's
+   left to the route stage, which routes it with the signals. Up to commit
+   5631991 this was the clk_smp port net: its pin was a Metal2 pin of 0.72
+   um on the notch edge, every Metal4 landing at it stood within the rule's
    0.42 um of the notch's blockage (six markers at one place, on Metal4 alone
-   and again with every layer open).
+   and again with every layer open), and the signal route then drew a Metal3
+   jog of 4 um beside its root buffer, two exception shapes. The pin now
+   reaches 2 um into the core (deepen_pin in flow/lib/floorplan.tcl), and
+   the clock stage routes every ruled net with no fault.
 4. The database is saved, and the ruled nets are extracted into
    5_0_clock.spef. The global router of the next stage leaves routed nets
    alone and gives them no wire, so estimate_parasitics -global_routing would

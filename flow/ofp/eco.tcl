@@ -124,8 +124,9 @@ puts [format "clk_core sinks from %.3f to %.3f ns" $early $late]
 if {$late - $early > $skew_target} {
     incr misses
 }
-# Ruled clock nets keep their wires: the routes below hold them (route_with_ruled_held), and a ruled net
-# that the ECO changes loses its wire and is routed with the signal nets.
+# Ruled clock nets keep their wires: the routes below hold them (route_changed_nets), and a ruled net
+# that the ECO changes, or that a route leaves at a fault, loses its wire and is routed with the signal
+# nets.
 set clock_signatures [dict create]
 foreach net [ruled_nets clock_double] {
     dict set clock_signatures [$net getName] [wire_signature $net]
@@ -164,7 +165,7 @@ if {$misses} {
 
     # route
     global_route -end_incremental
-    incr clock_nets_drawn [route_with_ruled_held 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]
+    incr clock_nets_drawn [route_changed_nets 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]
 
     # nets redrawn in part and slew on the extracted wires
     # Around the changed nets the detailed router redraws parts of unchanged double-width clock nets,
@@ -207,7 +208,7 @@ if {$misses} {
             break
         }
         puts "[destroy_net_wires $open_nets] nets without full parasitics lose their wires"
-        incr clock_nets_drawn [route_with_ruled_held 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]
+        incr clock_nets_drawn [route_changed_nets 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]
     }
     filler_placement $fill_cells
     check_placement -verbose
