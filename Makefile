@@ -101,7 +101,7 @@ grt: clock_route
 # DROUTE_END_ITER caps the detailed router's passes for a trial run
 route: grt
 	$(STAGE) 5_2_route -out $(BUILD)/5_2_route.odb \
-		-in $(BUILD)/5_1_grt.odb $(FLOW_LIB) flow/grade/grade.tcl flow/lib/route.tcl flow/ofp/route.tcl -var DROUTE_END_ITER=$(DROUTE_END_ITER) \
+		-in $(BUILD)/5_1_grt.odb $(FLOW_LIB) flow/grade/grade.tcl flow/lib/route.tcl flow/lib/held_route.tcl flow/ofp/route.tcl -var DROUTE_END_ITER=$(DROUTE_END_ITER) \
 		-- env DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/ofp/route.tcl
 
 finish: route
@@ -113,7 +113,7 @@ finish: route
 eco: finish
 	$(STAGE) 6_final -out $(BUILD)/final.odb $(BUILD)/final.def \
 		-in $(BUILD)/6_1_fill.odb $(BUILD)/6_1_fill.spef $(FLOW_LIB) constraints flow/grade/grade.tcl flow/lib/place.tcl \
-		flow/lib/cts.tcl flow/lib/route.tcl flow/lib/eco.tcl flow/ofp/clock_rc.tcl flow/ofp/eco_probe.tcl flow/ofp/eco.tcl \
+		flow/lib/cts.tcl flow/lib/route.tcl flow/lib/held_route.tcl flow/lib/eco.tcl flow/ofp/clock_rc.tcl flow/ofp/eco_probe.tcl flow/ofp/eco.tcl \
 		-- $(OPENROAD) flow/ofp/eco.tcl
 
 gds: eco

@@ -571,23 +571,3 @@ proc repeat_detoured_nets {pins ratio min_um master prefix} {
     }
     return $added
 }
-
-# Route of the changed nets with the ruled clock nets held (route_with_ruled_held), and one more where
-# faults remain. The legalizer moves and resizes cells beside held clock wires, which the router
-# cannot move, so a signal pin can be left at a fault against one: in the first ECO with held wires
-# (run 2026-12-25-repair) 8 markers on Metal2 between three clock leaf nets and the signal nets
-# beside them stayed through all of the router's iterations. Every net at a fault then loses its
-# wire, held or not, and the second route draws them while the other ruled nets stay held. Returns
-# the number of ruled nets drawn.
-proc route_changed_nets {stage rule_name layers diode_master rounds end_iteration} {
-    set drawn [route_with_ruled_held $stage $rule_name $layers $diode_master $rounds $end_iteration]
-    set report [flow_report $stage drc]
-    set faults [route_violations $report]
-    if {$faults > 0} {
-        set nets [nets_at_faults_with_wires $report]
-        puts "FIGURE ${stage}_faults_held_route $faults"
-        puts "[destroy_net_wires $nets] nets at the faults lose their wires: [lmap net $nets {$net getName}]"
-        incr drawn [route_with_ruled_held $stage $rule_name $layers $diode_master $rounds $end_iteration]
-    }
-    return $drawn
-}

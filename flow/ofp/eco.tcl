@@ -3,6 +3,7 @@ source $flow_root/flow/lib/common.tcl
 source $flow_root/flow/lib/place.tcl
 source $flow_root/flow/lib/cts.tcl
 source $flow_root/flow/lib/route.tcl
+source $flow_root/flow/lib/held_route.tcl
 source $flow_root/flow/lib/eco.tcl
 
 # The clock procedures re-estimate each net that they change. On the SPEF that is not done: a single
@@ -124,7 +125,7 @@ puts [format "clk_core sinks from %.3f to %.3f ns" $early $late]
 if {$late - $early > $skew_target} {
     incr misses
 }
-# Ruled clock nets keep their wires: the routes below hold them (route_changed_nets), and a ruled net
+# Ruled clock nets keep their wires: the routes below hold them (route_held_with_retry), and a ruled net
 # that the ECO changes, or that a route leaves at a fault, loses its wire and is routed with the signal
 # nets.
 set clock_signatures [dict create]
@@ -165,7 +166,7 @@ if {$misses} {
 
     # route
     global_route -end_incremental
-    incr clock_nets_drawn [route_changed_nets 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]
+    incr clock_nets_drawn [llength [route_held_with_retry 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]]
 
     # nets redrawn in part and slew on the extracted wires
     # Around the changed nets the detailed router redraws parts of unchanged double-width clock nets,
@@ -208,7 +209,7 @@ if {$misses} {
             break
         }
         puts "[destroy_net_wires $open_nets] nets without full parasitics lose their wires"
-        incr clock_nets_drawn [route_changed_nets 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]
+        incr clock_nets_drawn [llength [route_held_with_retry 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]]
     }
     filler_placement $fill_cells
     check_placement -verbose

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/common.tcl
 source $flow_root/flow/lib/route.tcl
+source $flow_root/flow/lib/held_route.tcl
 source $flow_root/flow/grade/grade.tcl
 
 set diode_master sg13g2_antennanp
@@ -28,7 +29,10 @@ foreach net $ruled {
 }
 set deferred [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
 puts "[llength $deferred] ruled clock nets without a wire: [lmap net $deferred {$net getName}]"
-route_with_ruled_held 5_2_route clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration
+# A held net at a fault after the route loses its wire and is routed again with the signals
+# (route_held_with_retry), so it counts with the deferred nets.
+set deferred [lsort -unique [concat $deferred [route_held_with_retry 5_2_route clock_double $::grade(clock_layers) \
+    $diode_master $antenna_rounds $end_iteration]]]
 set redrawn [llength [lmap net $ruled {
     expr {$net ni $deferred && [net_state $net] ne [dict get $signatures $net] ? $net : [continue]}
 }]]
