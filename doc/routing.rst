@@ -255,8 +255,19 @@ ruled nets without a wire are not routed first and alone: a first route of
 them with every other net held unrouted, followed in the same session by the
 route of the signals, stopped that second route on DRT-0218 ("Guide is not
 connected to design") for about a thousand signal nets, with their guides put
-back and again after a fresh global route. The route stage fails if it
-changed a held net or left a ruled net unrouted. The ECO prints how many
+back and again after a fresh global route.
+
+Antenna diodes in the route stage and the ECO's legalizer put cells beside
+held clock wires, which the router cannot move, so a signal pin can be left at
+a fault against one: in the route stage of the build of 5631991 four to five
+markers on Metal2 and Via1 between clknet_leaf_212_clk_core and a signal net
+stayed through the antenna round's route, and in the ECO of the build of
+67a3696 eight markers between three clock leaf nets and the signal nets
+beside them stayed through all 64 iterations. Where markers remain, every net
+at them loses its wire, held or not, and one more route draws them with the
+other ruled nets held (route_held_with_retry in flow/lib/held_route.tcl); a
+ruled net redrawn so counts with the nets routed with the signals. The route
+stage fails if it changed any other held net or left a ruled net unrouted. The ECO prints how many
 ruled nets it drew and how many changed, and fails if more changed than it
 drew.
 

@@ -24,7 +24,10 @@ set repair_passes 10
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_master sg13g2_antennanp
 set antenna_rounds 3
-set end_iteration 64
+# In every detailed route of the builds of 67a3696 and 5631991 with held clock wires (route stage,
+# its antenna rounds, the ECO), the markers reached their floor of 2 to 8 by the fifth iteration and
+# stayed there to the 64th; the nets at markers left after 20 are routed again (route_held_with_retry).
+set end_iteration 20
 # sink slew at the slow corner above which a spread clock leaf net is split (the clocks check
 # allows 150 ps at the typical corner)
 set clock_leaf_slew 0.12

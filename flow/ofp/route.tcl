@@ -6,7 +6,10 @@ source $flow_root/flow/grade/grade.tcl
 
 set diode_master sg13g2_antennanp
 set antenna_rounds 3
-set end_iteration 64
+# In every detailed route of the builds of 67a3696 and 5631991 with held clock wires (route stage,
+# its antenna rounds, the ECO), the markers reached their floor of 2 to 8 by the fifth iteration and
+# stayed there to the 64th; the nets at markers left after 20 are routed again (route_held_with_retry).
+set end_iteration 20
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
     set end_iteration $::env(DROUTE_END_ITER)
 }
