@@ -101,7 +101,7 @@ grt: clock_route
 # DROUTE_END_ITER caps the detailed router's passes for a trial run
 route: grt
 	$(STAGE) 5_2_route -out $(BUILD)/5_2_route.odb \
-		-in $(BUILD)/5_1_grt.odb $(FLOW_LIB) flow/grade/grade.tcl flow/lib/route.tcl flow/lib/held_route.tcl flow/ofp/route.tcl -var DROUTE_END_ITER=$(DROUTE_END_ITER) \
+		-in $(BUILD)/5_1_grt.odb $(FLOW_LIB) flow/grade/grade.tcl flow/lib/cts.tcl flow/lib/route.tcl flow/lib/held_route.tcl flow/ofp/route.tcl -var DROUTE_END_ITER=$(DROUTE_END_ITER) \
 		-- env DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/ofp/route.tcl
 
 finish: route

@@ -1,28 +1,38 @@
-# Detailed route with the ruled clock nets held (route_with_ruled_held in flow/lib/route.tcl), and
-# one more where faults remain. Antenna diodes and the ECO's legalizer put cells beside held clock
-# wires, which the router cannot move, so a signal pin can be left at a fault against one: in the
-# route stage of the build of 5631991, 4 to 5 markers on Metal2 and Via1 between
-# clknet_leaf_212_clk_core and a signal net stayed through the antenna round's route, and in the
-# ECO of the build of 67a3696, 8 markers between three clock leaf nets and the signal nets beside
-# them stayed through all 64 iterations (run 2026-12-25-repair). Every net at a fault then loses its
-# wire, held or not, and a second route draws them while the other ruled nets stay held. Returns the
-# ruled nets that were routed with the signals.
-proc route_held_with_retry {stage rule_name layers diode_master rounds end_iteration} {
-    set ruled [ruled_nets $rule_name]
-    set unheld [lmap net $ruled {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
-    route_with_ruled_held $stage $rule_name $layers $diode_master $rounds $end_iteration
-    set report [flow_report $stage drc]
-    set faults [route_violations $report]
-    puts "FIGURE ${stage}_faults_held_route $faults"
-    if {$faults > 0} {
-        set nets [nets_at_faults_with_wires $report]
-        foreach net $nets {
-            if {$net in $ruled && $net ni $unheld} {
-                lappend unheld $net
+# Detailed routes with the ruled clock trunk nets held
+#
+# The clock routing rule binds the clock nets above the leaf level, which drive clock stages and no
+# sink (scripts/clock_route_report.tcl). Only those are held (hold_net_wires in flow/lib/route.tcl)
+# while the route stage and the ECO route other nets; a ruled net that drives a sink as well is
+# routed with the signals around its clock stage's wire, as a leaf is. Held, such nets left markers
+# that no iteration of the router removed, because antenna diodes and the ECO's legalizer put cells
+# beside their wires, which the router cannot move: in the route stage of the build of 5631991, 4 to 8
+# markers on Metal2 and Via1 between clknet_leaf_212_clk_core and a signal net, and in the ECO of the
+# build of 67a3696, 8 markers between three clock leaf nets of the lanes and the signal nets beside
+# them (run 2026-12-25-repair). Uses stage_output of flow/lib/cts.tcl.
+
+# ruled nets that drive clock stages and no sink
+proc ruled_trunk_nets {rule_name} {
+    return [lmap net [ruled_nets $rule_name] {
+        set sink 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [stage_output $iterm] eq "NULL"} {
+                set sink 1
+                break
             }
         }
-        puts "[destroy_net_wires $nets] nets at the faults lose their wires: [lmap net $nets {$net getName}]"
-        route_with_ruled_held $stage $rule_name $layers $diode_master $rounds $end_iteration
-    }
-    return $unheld
+        expr {$sink ? [continue] : $net}
+    }]
+}
+
+# Detailed route of every net without a wire, with the ruled trunk nets held. Returns the ruled nets
+# that had no wire, which are routed with the signals.
+proc route_with_trunks_held {stage rule_name layers diode_master rounds end_iteration} {
+    puts "[drop_access_points] access points of the last detailed route dropped"
+    set unrouted [lmap net [ruled_nets $rule_name] {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
+    set held [hold_net_wires [ruled_trunk_nets $rule_name] [rule_spacing_margins $rule_name $layers]]
+    puts "[llength $held] ruled trunk nets held, [llength $unrouted] ruled nets without a wire routed with the\
+        other nets: [lmap net $unrouted {$net getName}]"
+    route_detailed $stage $diode_master $rounds $end_iteration
+    release_net_wires $held
+    return $unrouted
 }

@@ -24,9 +24,9 @@ set repair_passes 10
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_master sg13g2_antennanp
 set antenna_rounds 3
-# In every detailed route of the builds of 67a3696 and 5631991 with held clock wires (route stage,
+# In every detailed route with every ruled net held of the builds of 67a3696 and 5631991 (route stage,
 # its antenna rounds, the ECO), the markers reached their floor of 2 to 8 by the fifth iteration and
-# stayed there to the 64th; the nets at markers left after 20 are routed again (route_held_with_retry).
+# stayed there to the 64th.
 set end_iteration 20
 # sink slew at the slow corner above which a spread clock leaf net is split (the clocks check
 # allows 150 ps at the typical corner)
@@ -128,11 +128,10 @@ puts [format "clk_core sinks from %.3f to %.3f ns" $early $late]
 if {$late - $early > $skew_target} {
     incr misses
 }
-# Ruled clock nets keep their wires: the routes below hold them (route_held_with_retry), and a ruled net
-# that the ECO changes, or that a route leaves at a fault, loses its wire and is routed with the signal
-# nets.
+# Ruled clock trunk nets keep their wires: the routes below hold them (route_with_trunks_held), and
+# one that the ECO changes loses its wire and is routed with the signal nets.
 set clock_signatures [dict create]
-foreach net [ruled_nets clock_double] {
+foreach net [ruled_trunk_nets clock_double] {
     dict set clock_signatures [$net getName] [wire_signature $net]
 }
 set clock_nets_drawn 0
@@ -169,7 +168,7 @@ if {$misses} {
 
     # route
     global_route -end_incremental
-    incr clock_nets_drawn [llength [route_held_with_retry 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]]
+    incr clock_nets_drawn [llength [route_with_trunks_held 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]]
 
     # nets redrawn in part and slew on the extracted wires
     # Around the changed nets the detailed router redraws parts of unchanged double-width clock nets,
@@ -212,7 +211,7 @@ if {$misses} {
             break
         }
         puts "[destroy_net_wires $open_nets] nets without full parasitics lose their wires"
-        incr clock_nets_drawn [llength [route_held_with_retry 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]]
+        incr clock_nets_drawn [llength [route_with_trunks_held 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]]
     }
     filler_placement $fill_cells
     check_placement -verbose
