@@ -207,9 +207,10 @@ Held wires
 
 The detailed router draws again any routed net near the nets that it routes;
 wire type FIXED and dont_touch do not stop it, and in run 2026-12-24-detour
-the ECO's route drew 287 clock nets again. The grt, route and eco stages
-therefore hold the ruled nets (hold_net_wires in flow/lib/route.tcl) while
-they route other nets:
+the ECO's route drew 287 clock nets again. The grt stage therefore keeps the
+wires of the ruled nets, and the route and eco stages hold those of the ruled
+trunk nets (hold_net_wires in flow/lib/route.tcl) while they route other
+nets:
 
 - the net's wire is detached from it, and its shapes are copied onto the net
   as special wiring, which the router keeps as it finds it; the shapes on
@@ -243,9 +244,8 @@ could give a clock net a diode that its wire does not reach. It fails if the
 pins or wire of a routed ruled net changed, or if more ruled nets lack a wire
 than lacked one before plus those whose registers moved.
 
-The route stage routes the signals, and the ruled nets without a wire, with
-every other ruled net held (route_with_ruled_held), and the ECO routes the
-nets that it changes the same way. Before the route the access points that
+The route stage routes the signals and the ruled nets without a wire around
+the held wires, and the ECO routes the nets that it changes the same way. Before the route the access points that
 the last detailed route wrote into the database are dropped
 (drop_access_points): in the run of commit 9192d91 the route stage crashed
 at the end of its detailed route as it wrote the access points back (signal
@@ -257,17 +257,22 @@ route of the signals, stopped that second route on DRT-0218 ("Guide is not
 connected to design") for about a thousand signal nets, with their guides put
 back and again after a fresh global route.
 
-Antenna diodes in the route stage and the ECO's legalizer put cells beside
-held clock wires, which the router cannot move, so a signal pin can be left at
-a fault against one: in the route stage of the build of 5631991 four to five
-markers on Metal2 and Via1 between clknet_leaf_212_clk_core and a signal net
-stayed through the antenna round's route, and in the ECO of the build of
-67a3696 eight markers between three clock leaf nets and the signal nets
-beside them stayed through all 64 iterations. Where markers remain, every net
-at them loses its wire, held or not, and one more route draws them with the
-other ruled nets held (route_held_with_retry in flow/lib/held_route.tcl); a
-ruled net redrawn so counts with the nets routed with the signals. The route
-stage fails if it changed any other held net or left a ruled net unrouted. The ECO prints how many
+Only the ruled nets that drive clock stages and no sink, the nets that the
+clock routing rule binds, are held (route_with_trunks_held in
+flow/lib/held_route.tcl); a ruled net that drives sinks as well is routed
+with the signals around its wire, as a leaf is. With every ruled net held,
+antenna diodes and the ECO's legalizer put cells beside held wires, which
+the router cannot move, and a signal pin was left at a fault against one: in
+the route stage of the build of 5631991, four to eight markers on Metal2 and
+Via1 between clknet_leaf_212_clk_core and a signal net stayed through the
+antenna round's route, and in the ECO of the build of 67a3696 eight markers
+between three clock leaf nets of the lanes and the signal nets beside them
+stayed through all 64 iterations. In each of these routes the markers had
+reached that floor by the fifth iteration, and the route stage and the ECO
+now end the detailed route after 20. A second route of the nets at the
+markers, in the same session with the ruled nets held, stopped on DRT-0053
+("updateGCWorker cannot find frNet in DRWorker"). The route stage fails if
+it changed a held net or left a ruled net unrouted. The ECO prints how many
 ruled nets it drew and how many changed, and fails if more changed than it
 drew.
 
