@@ -168,6 +168,13 @@ if {$misses} {
 
     # route
     global_route -end_incremental
+    # The ruled nets that drive sinks as well are not held, and kept the clock stage's wires up to
+    # here. Routed around them, the ECO's detailed route left 40 of them with pins that their wires no
+    # longer reached (DRT-0206, build of 64c54d6), so they lose their wires and are routed with the
+    # signals on their guides.
+    set trunks [ruled_trunk_nets clock_double]
+    set mixed [lmap net [ruled_nets clock_double] {expr {$net in $trunks ? [continue] : $net}}]
+    puts "[destroy_net_wires $mixed] ruled nets that drive sinks lose their wires"
     incr clock_nets_drawn [llength [route_with_trunks_held 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]]
 
     # nets redrawn in part and slew on the extracted wires

@@ -9,60 +9,23 @@ the chip's front-end block. It is qualified for 15 years of unattended
 operation, so its sign-off carries an 8% aging derate, tightened transition
 limits and a clock-routing rule.
 
-<img src="runs/2026-12-24-detour.png" alt="routed layout" width="480">
+<img src="runs/2026-12-25-repair.png" alt="routed layout" width="480">
 
-The picture is the final database of release 1.1, run 2026-12-24-detour
-(runs/2026-12-24-detour.rst). The sign-off command ended **SIGNOFF PASS**,
-but the clock routing rule of the long-life grade, which the project's own
-scripts/clock_route_report.tcl measures, fails, so the design is **not
-signed off** (doc/release.rst). RTL freeze is declared on
-commit 7608132 (three lanes), which changes the peak detector and the
-scan_mode input of the first freeze commit ae96010 (doc/specification.rst,
-RTL change after freeze). The outline is frozen in
-flow/ofp/outline_frozen.tcl.
+The picture is the final database of run 2026-12-25-repair
+(runs/2026-12-25-repair.rst), the layout of release 1.2 (doc/release.rst).
+@@VERDICT@@ RTL freeze is declared on commit 7608132 (three lanes); three
+repairs after freeze (commits d7b6ed0 and 53984c4) make W^0 exactly 1 in
+every butterfly, keep the bridge's response through rst_core_n and register
+EXPONENTS with the result (doc/specification.rst, Repairs after freeze). The
+outline is frozen in flow/ofp/outline_frozen.tcl.
 
 ## Targets and results
 
-Figures come from run 2026-12-24-detour: `make signoff
-SIGNOFF_FLAGS=--record` at commit 89ebb16 in a clean clone whose build was
-made from an empty folder at 90b7d16 (to the fill stage) and c081bfc (ECO and
-views), every later stage skipped on its content hash (runs/signoff.csv);
-bench, coverage and mutants from the same sign-off run. The commits after
-89ebb16 add this run's records, renew the figure of the clock routing row in
-signoff/pending, and correct one comment in flow/lib/eco.tcl,
-which changes the ECO stage's content hash, so `make signoff` there runs the
-ECO again (at 8 threads the stage repeated an earlier run line for line,
-runs/2026-12-24-detour.rst).
-
-**The flow at the head is not that of release 1.1.** From commit 2f8e0d5 on,
-the ruled clock nets are routed first, alone and on Metal4 and Metal5, and
-held through the signal route and the ECO (doc/routing.rst). That flow has
-run from an empty folder at one commit (41ff0d7) to the global route stage;
-its route stage stopped there, and a run of the route stage at the head on
-that build's database is recorded as a trial (runs/2026-12-24-clockheld.rst).
-It has reached neither the ECO nor sign-off, and the table below is still
-release 1.1's.
+@@SOURCE@@
 
 | target | limit | measured | source |
 |---|---|---|---|
-| event throughput (bench_event_cycles) | at most 11,000 cycles | 10,767 at three lanes | sign-off goals, workload run |
-| setup, every mode, slow corner with 1.134 derate | slack at least 0 | +0.197 ns | sign-off slack |
-| hold, every mode and corner | slack at least 0 | +0.095 ns | sign-off slack |
-| clock-pin slew at typical, port skew | 150 ps, 0.6 ns | passed | sign-off clocks |
-| clk_core insertion / skew, extracted | 3.0 ns / 0.6 ns | 2.284 ns / 0.597 ns (3 ps of margin) | scripts/clock_report.tcl |
-| transition 0.6 ns data, 0.35 ns clock | zero violations | none at any corner | sign-off electrical |
-| clock nets above the leaves on Metal4/Metal5 | zero exceptions | 1,318 exception shapes, open | scripts/clock_route_report.tcl |
-| routing, parasitics | clean | passed | sign-off routing, parasitics |
-| DRC, LVS, antennas | clean | passed | sign-off drc, lvs, antenna |
-| static IR drop | at most 3% per rail | 0.119% VDD, 0.078% VSS at 35.66 mW of workload power | sign-off power, ir |
-| SRAM read path and input hold, slow and fast | slack at least 0 | read setup +0.686 ns at slow, input hold +0.138 ns at fast | scripts/sram_paths.tcl |
-| starting utilization of the L core | 52 +/- 0.5% | 52.09%, outline frozen | scripts/check_floorplan.tcl |
-| size | at most 1.5 times the planned 32,000 cells (48,000) | 56,570 synthesized cells, fails (listed in signoff/pending) | sign-off size |
-| RTL line and branch coverage | at least 90% | 98.7% lines, 96.0% branches | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20; survivors argued in doc/testbench.rst | sign-off mutants |
-| scan shift and capture with scan_mode | all 8 chains, SRAMs off | passed on the final netlist | scripts/scan_shift.sh |
-| four-state reset | no unknown control output | passed | scripts/reset_4state.sh |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; own clock routing report fails, so not signed off | runs/signoff.csv |
+@@TABLE@@
 
 ## State
 
@@ -71,64 +34,39 @@ Closed:
 - Specification, interface, numerics, the design review table and the
   testbench cases that each finding, each reset and the first access after it
   rest on (doc/testbench.rst); bit-exact model with a double-precision
-  reference; generated test cases in tests/cases/.
-- Full RTL at three lanes, frozen at 7608132, bit-exact to the model in the
-  bench and on the synthesized and final netlists, proved equal from RTL to
-  the final netlist.
-- The flow from synthesis to GDS under make, with content-hash stamps. Setup
-  and hold are met in every mode and corner, the clock items of sign-off pass,
-  and the clk_core skew is within 0.6 ns on the extracted wires.
-- The ECO repairs on the extracted parasitics, routes only the changed nets,
-  delays early SRAM clocks, and mends the nets that an extraction of its own
-  route finds unjoined or over a limit, with a repeater at the middle of a
-  route that runs round the SRAMs (doc/routing.rst).
-- Slew, capacitance and fanout: no pin over its limit at any corner
-  (sign-off electrical, run 2026-12-24-detour).
-- Hand-off views: GDS, LEF abstract of the L, Liberty per corner with the
-  grade's derates and limits, SPEF per extraction corner, netlists, flat SDC
-  per mode, pin order and the grade scripts; the LEF and Liberty models are
-  committed under views/ and pass sign-off's rebuilt check
-  (doc/handoff.rst, doc/integration.rst, doc/release.rst).
+  reference whose accuracy is measured at every lag; generated test cases in
+  tests/cases/.
+- Full RTL at three lanes, frozen at 7608132 with the repairs after freeze,
+  bit-exact to the model in the bench and on the synthesized and final
+  netlists, proved equal from RTL to the final netlist.
+- The flow from synthesis to GDS under make, with content-hash stamps. The
+  ruled clock nets are routed first and alone on Metal4 and Metal5, and the
+  clock trunk nets are held through the signal route and the ECO
+  (doc/routing.rst).
+@@CLOSED@@
 
 Open:
 
-- The clock routing report counts 1,318 exception shapes on 715 nets above
-  the leaf level in release 1.1, Metal2 and Metal3 jogs between a pin and its
-  Metal4 landing. Three attempts missed (runs/2026-12-24-release.rst). The
-  fourth, the clock-first route at the head, routes 1,179 of the 1,180 ruled
-  nets on Metal4 and Metal5 with no exception shape in its clock stage, keeps
-  1,160 of those wires through the global route stage, and in a trial of
-  the route stage on that build's database left **no exception shape** after
-  the signal route (run 2026-12-24-clockheld). The ECO and sign-off have not
-  run with it, so the class stays open in signoff/pending with release 1.1's
-  figure. On the finish stage's extraction of that trial the clk_core skew
-  is 0.628 ns, over the 0.6 ns limit before the ECO, which in release 1.1
-  did not balance the tree again.
-- The global route stage's repair and its reports disagree: repair_timing
-  began at a setup WNS of -1.047 ns where the report taken just before it read
-  +0.767 ns, and the hold repair began at -0.023 ns where the report after the
-  stage reads -0.559 ns, an SRAM input hold at the slow corner (u_rec_buf
-  A_DIN[0], run 2026-12-24-clockheld). The probable cause, not yet tried, is
-  that the resizer estimates a ruled clock net that it touches from the
-  global route, which has no route for it, and so drops the net's wire from
-  the clock arrivals. The ECO, which repairs on extracted wires, has not run
-  with this flow.
-- Release 1.2 is not recorded: no `make signoff SIGNOFF_FLAGS=--record` has
-  run at one commit from an empty folder with the clock-first flow.
-- The own clk_core skew passes by 3 ps in release 1.1. The ECO's route drew
-  287 clock nets again, among them trunk nets that gained antenna diodes, and
-  added 0.064 ns to the skew of the tree as built (runs/2026-12-24-detour.rst).
-  The head's ECO holds every ruled clock net that it does not change; its
-  effect on the skew has not been measured, since no run has reached the ECO
-  with it.
-- The detour repeater has acted only on two-pin nets; its choice of loads on
-  a net with several branches has not been exercised by a run.
+@@OPEN@@
+- The global route stage's repair and its reports disagree: the report taken
+  after the stage reads a slow-corner hold of @@GRTHOLD@@ ns, an estimate on a
+  global route that has no route for the held clock nets; the ECO repairs on
+  extracted wires.
 - The lane carry tree was not split: a carry-save version was bit-exact but
   placed worse and over the utilization target, and the setup met without it.
 - Five mutants survive with hand-written arguments (doc/testbench.rst).
-- Template B reads up to 0.4% low at high amplitude (doc/model.rst).
+- Model accuracy (doc/model.rst, Accuracy), listed misses: with W^0 exact,
+  round-half-up's bias adds up in the DC bin of the forward transform (up to
+  11.2 LSB, over the model test's 6 LSB) and at output 0 of the inverse (6.7
+  LSB); both tests stay in as strict expected failures. Template A at 500
+  counts reads up to 0.27 counts off over all lags, against 0.25. Template B
+  reads up to 1.31 counts off at 500 counts and its exact match reaches 0.64%
+  of chi2_0, over 0.21%; a B pulse at lag 511 gives best lag 0.
 - The Liberty models shift input constraints rise and fall alike and give late
   output delays only; no chip tool has read the views.
+- No script or patch of an earlier ECO or metal change stands outside the
+  flow: the ECO stage (flow/ofp/eco.tcl with flow/lib/eco.tcl) is part of
+  every build and ran at commit @@ECOCOMMIT@@ in this run.
 
 ## Building and testing
 
