@@ -318,7 +318,7 @@ setup and hold, every mode and corner    passed, +0.197 ns and +0.095 ns
 clocks                                   passed
 transition                               passed, no pin over its limit at any corner
 clk_core skew (own report)               passed, 0.597 ns
-size                                     fails, 56,570 synthesized instances against at most
+size                                     fails, 56,891 synthesized instances against at most
                                          48,000
 clock routing rule                       open, 1,318 exception shapes
                                          (scripts/clock_route_report.tcl)

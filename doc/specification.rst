@@ -445,8 +445,8 @@ The syntheses (runs/synthesis.rst) gave 42,678 instances at two lanes and
 58,980 at four, so a lane costs about 8,150 instances and every lane count
 lies well above the planned 32,000. Three lanes come nearest, and LANES is 3.
 The size check of sign-off allows at most 1.5 times the planned cells
-(48,000 instances). It fails, because the three-lane netlist of release 1.1
-has 56,570 synthesized instances, 1.77 times the plan.
+(48,000 instances). It fails, because the three-lane netlist with the
+repairs after freeze has 56,891 synthesized instances, 1.78 times the plan.
 The testbench measures 10,767 cycles an event at three lanes, 2.1% inside
 the limit.
 
