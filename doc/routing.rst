@@ -271,8 +271,12 @@ stayed through all 64 iterations. In each of these routes the markers had
 reached that floor by the fifth iteration, and the route stage and the ECO
 now end the detailed route after 20. A second route of the nets at the
 markers, in the same session with the ruled nets held, stopped on DRT-0053
-("updateGCWorker cannot find frNet in DRWorker"). The route stage fails if
-it changed a held net or left a ruled net unrouted. The ECO prints how many
+("updateGCWorker cannot find frNet in DRWorker"). In the ECO the ruled nets
+that drive sinks lose their wires before the route and are routed with the
+signals on their guides: routed around the clock stage's wires of these
+nets, the ECO's route of the build of 64c54d6 left 40 of them with pins that
+their wires no longer reached, and stopped on DRT-0206. The route stage
+fails if it changed a held net or left a ruled net unrouted. The ECO prints how many
 ruled nets it drew and how many changed, and fails if more changed than it
 drew.
 
