@@ -531,17 +531,22 @@ proc repeat_detoured_nets {pins ratio min_um master prefix} {
         if {![llength $over]} {
             set over $loads
         }
+        # A load whose nearest node the decoded wire does not join to the driver's is left out: on
+        # net47199 of the build of 1e930ba, with an SRAM pin diode among its loads, the decoding
+        # left the wire in parts. A net with no such load left gets no repeater.
         set target ""
         foreach entry $over {
             set node [lindex $entry 1]
             if {![dict exists $distance $node]} {
-                error "[$net getName]: the routed wire does not join [[lindex $entry 0] getName] to its driver"
+                puts "[$net getName]: the decoded wire does not join [[lindex $entry 0] getName] to its driver,\
+                    so the load is left out"
+                continue
             }
             if {$target eq "" || [dict get $distance $node] > [dict get $distance $target]} {
                 set target $node
             }
         }
-        if {[dict get $distance $target] == 0} {
+        if {$target eq "" || [dict get $distance $target] == 0} {
             continue
         }
         set half [expr {[dict get $distance $target] / 2.0}]
