@@ -66,8 +66,9 @@ the pins may have to be drawn by the chip's power grid script.
 Pins
 ----
 
-Every signal pin is a rectangle of 0.72 by 0.2 um that touches the die edge,
-except clk_smp, which is 2.0 by 0.2 um.
+Every signal pin is a rectangle of 0.72 by 0.2 um that touches the die edge.
+From commit 5631991 on, clk_smp is 2.0 by 0.2 um from the same edge; the
+views of release 1.1 still draw it 0.72 um.
 Pins on the west edge and on the notch's west edge are on Metal3, the others
 on Metal2. Positions are pin centres, from build/ofp/handoff/ofp_pins.txt,
 which lists every pin. Along each edge a bus runs from bit 0 upward, west to

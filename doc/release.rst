@@ -1,5 +1,20 @@
+Releases
+========
+
+Release 1.2, not recorded
+-------------------------
+
+Release 1.2 is to be the layout of the RTL with its repairs after freeze
+(doc/specification.rst, Repairs after freeze) and the clock-first route
+(doc/routing.rst). Run 2026-12-25-repair (runs/2026-12-25-repair.rst) built
+it in a clean clone, from an empty folder at commit 5631991 to the global
+route stage and at later commits for the route stage and the ECO.
+@@R12RELEASE@@ ``make signoff SIGNOFF_FLAGS=--record`` has not run on it, so
+release 1.2 has no sign-off figures, views/ still holds the views of release
+1.1, and the block is not signed off.
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 of ofp is the block of commit 89ebb16, built in a clean clone
 (run 2026-12-24-detour, runs/2026-12-24-detour.rst). The RTL is that of the
@@ -11,7 +26,7 @@ own clock routing report fails, so the block is **not signed off**, and
 ``signoff run signoff/ofp.toml --release`` was not run.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--record`` at 89ebb16, on a build whose stages
 up to the fill were made from an empty folder in a clean clone (90b7d16) and
@@ -43,7 +58,7 @@ SRAM read setup +0.686 ns at slow and input hold +0.138 ns at fast, and
 clk_core skew 0.597 ns with 2.284 ns of insertion.
 
 Open items
-----------
+~~~~~~~~~~
 
 The open item stands in signoff/pending and in the own checks of
 ``make signoff``.
@@ -61,7 +76,7 @@ The own clk_core skew passes by 3 ps; the ECO's route adds 0.064 ns to the
 skew of the tree as built (runs/2026-12-24-detour.rst).
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The views are written by ``make handoff`` into build/ofp/handoff/ from the
 routed database of run 2026-12-24-detour, and each is checked after it is written
