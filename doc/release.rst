@@ -9,7 +9,9 @@ Release 1.2 is to be the layout of the RTL with its repairs after freeze
 (doc/routing.rst). Run 2026-12-25-repair (runs/2026-12-25-repair.rst) built
 it in a clean clone, from an empty folder at commit 5631991 to the global
 route stage and at later commits for the route stage and the ECO.
-@@R12RELEASE@@ ``make signoff SIGNOFF_FLAGS=--record`` has not run on it, so
+The route stage left no exception shape of the clock routing rule and no
+router marker, but the ECO stopped in its probe round on its own held-wire
+check, so there is no final database. ``make signoff SIGNOFF_FLAGS=--record`` has not run on it, so
 release 1.2 has no sign-off figures, views/ still holds the views of release
 1.1, and the block is not signed off.
 
@@ -93,7 +95,8 @@ LEF abstract of the L               ofp.lef                     handoff_lef
 Liberty, slow with aging derate,    ofp_slow.lib, ofp_typ.lib,  handoff_liberty_slow, _typ, _fast
 typical, fast                       ofp_fast.lib
 SPEF per extraction corner          ofp_slow.spef,              handoff_spef
-                                    ofp_typ.spef, ofp_fast.spef
+                                    ofp_typ.spef,
+                                    ofp_fast.spef
 SDC, func and shift                 ofp_func.sdc,               handoff_sdc_func, handoff_sdc_shift
                                     ofp_shift.sdc
 pin order                           ofp_pins.txt                handoff_pins

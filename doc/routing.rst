@@ -280,15 +280,18 @@ fails if it changed a held net or left a ruled net unrouted. The ECO prints how 
 ruled nets it drew and how many changed, and fails if more changed than it
 drew.
 
-State of these stages: in run 2026-12-24-clockheld the clock stage and the
-grt stage ran from an empty folder at commit 41ff0d7, and the grt stage kept
-the wires of 1,160 of the 1,180 ruled nets. The route stage at that commit
-stopped on DRT-0218 after its first route of the 20 ruled nets without a
-wire. The route stage of commit ba175a3, run on that
-build's 5_1_grt.odb as a trial, routed with no marker and left no exception
-shape in scripts/clock_route_report.tcl on the 721 clock nets above the leaf
-level; the clk_core skew on the finish stage's extraction was 0.628 ns. The ECO with held wires, and its effect on the skew, have
-not been seen in a run.
+State of these stages: in run 2026-12-25-repair the clock stage, with the
+clk_smp pin 2 um deep, routed all 1,181 ruled nets with no fault; the grt
+stage kept the wires of all but the 24 ruled nets whose registers moved; the
+route stage, with the 723 trunk nets held, ended with no router marker, and
+scripts/clock_route_report.tcl on its database counted no exception shape on
+the 719 nets above the leaf level. The clk_core skew on the finish stage's
+extraction was 0.599 ns. The ECO routed its changes with no marker, and then
+stopped in its first probe round's route on its own check that no held net
+gets a wire: u_async_fifo.g_entry[1].entry_clk, routed with the signals in
+the ECO's first route, was held in the second and came out with a wire. The
+ECO with held wires has not finished in a run, and its effect on the
+exception count and the skew is not known.
 
 Timing repair
 -------------

@@ -24,6 +24,7 @@ run                         commit   lanes  stage     WNS (ns)  TNS (ns)  hold  
 2026-12-24-detour           89ebb16  3      signoff   +0.197    0.00      +0.09  0         0    56,570 synth
 2026-12-24-clockfirst       9192d91  3      grt       -0.316    -13.0     +0.05  0              56,570 synth
 2026-12-24-clockheld        41ff0d7  3      grt       -0.316    -13.1     +0.05  0              56,570 synth
+2026-12-25-repair           64c54d6  3      finish    -0.303    -0.39     -0.00  0              56,891 synth
 ==========================  =======  =====  ========  ========  ========  =====  ========  ===  ==============
 
 Runs 2026-12-24-clockfirst and 2026-12-24-clockheld give the end of the global
@@ -32,3 +33,8 @@ the stage's own report after the repair does not match (+0.767 ns setup and
 -0.559 ns hold at the slow corner in run 2026-12-24-clockheld); neither run
 reached the ECO or sign-off (runs/2026-12-24-clockfirst.rst,
 runs/2026-12-24-clockheld.rst).
+
+Run 2026-12-25-repair gives the finish stage's extracted figures (setup WNS
+and TNS, hold WNS over both corners, -0.001 ns at the fast corner); its ECO
+stopped in the probe round, and it reached neither a final database nor
+sign-off (runs/2026-12-25-repair.rst).
