@@ -8,20 +8,15 @@
 # beside their wires, which the router cannot move: in the route stage of the build of 5631991, 4 to 8
 # markers on Metal2 and Via1 between clknet_leaf_212_clk_core and a signal net, and in the ECO of the
 # build of 67a3696, 8 markers between three clock leaf nets of the lanes and the signal nets beside
-# them (run 2026-12-25-repair). Uses stage_output of flow/lib/cts.tcl.
+# them (run 2026-12-25-repair). Uses clock_trunk_nets of flow/lib/cts.tcl.
 
-# ruled nets that drive clock stages and no sink
+# ruled nets that drive clock stages and no sink (clock_trunk_nets of flow/lib/cts.tcl)
 proc ruled_trunk_nets {rule_name} {
-    return [lmap net [ruled_nets $rule_name] {
-        set sink 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [stage_output $iterm] eq "NULL"} {
-                set sink 1
-                break
-            }
-        }
-        expr {$sink ? [continue] : $net}
-    }]
+    set trunks [dict create]
+    foreach net [clock_trunk_nets {clk_core hclk clk_smp}] {
+        dict set trunks $net 1
+    }
+    return [lmap net [ruled_nets $rule_name] {expr {[dict exists $trunks $net] ? $net : [continue]}}]
 }
 
 # Detailed route of every net without a wire, with the ruled trunk nets held. Returns the ruled nets
