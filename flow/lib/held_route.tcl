@@ -19,12 +19,15 @@ proc ruled_trunk_nets {rule_name} {
     return [lmap net [ruled_nets $rule_name] {expr {[dict exists $trunks $net] ? $net : [continue]}}]
 }
 
-# Detailed route of every net without a wire, with the ruled trunk nets held. Returns the ruled nets
-# that had no wire, which are routed with the signals.
-proc route_with_trunks_held {stage rule_name layers diode_master rounds end_iteration} {
+# Detailed route of every net without a wire, with the ruled trunk nets held, or the nets given as
+# trunks in place of "ruled". Returns the ruled nets that had no wire, which are routed with the signals.
+proc route_with_trunks_held {stage rule_name layers diode_master rounds end_iteration {trunks ruled}} {
     puts "[drop_access_points] access points of the last detailed route dropped"
     set unrouted [lmap net [ruled_nets $rule_name] {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
-    set held [hold_net_wires [ruled_trunk_nets $rule_name] [rule_spacing_margins $rule_name $layers]]
+    if {$trunks eq "ruled"} {
+        set trunks [ruled_trunk_nets $rule_name]
+    }
+    set held [hold_net_wires $trunks [rule_spacing_margins $rule_name $layers]]
     puts "[llength $held] ruled trunk nets held, [llength $unrouted] ruled nets without a wire routed with the\
         other nets: [lmap net $unrouted {$net getName}]"
     route_detailed $stage $diode_master $rounds $end_iteration

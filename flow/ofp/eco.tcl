@@ -84,6 +84,17 @@ proc repair_changes {before timing} {
     return [llength $changed]
 }
 
+# The trunk nets held in the ECO's routes, by name: those held in every route so far that still have
+# their wire. One that loses its wire leaves the list for good.
+proc held_trunk_nets {} {
+    set block [ord::get_db_block]
+    set ::held_trunks [lmap name $::held_trunks {
+        set net [$block findNet $name]
+        expr {$net ne "NULL" && [$net getWire] ne "NULL" ? $name : [continue]}
+    }]
+    return [lmap name $::held_trunks {$block findNet $name}]
+}
+
 # rounds of extraction probe and mending after the ECO's route
 set probe_rounds 3
 # A pin over its limit on a net routed at more than this many times the span of its pins, over at
@@ -175,7 +186,13 @@ if {$misses} {
     set trunks [ruled_trunk_nets clock_double]
     set mixed [lmap net [ruled_nets clock_double] {expr {$net in $trunks ? [continue] : $net}}]
     puts "[destroy_net_wires $mixed] ruled nets that drive sinks lose their wires"
-    incr clock_nets_drawn [llength [route_with_trunks_held 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]]
+    # Every route of this session holds the trunk nets that have a wire here, and no others. A trunk
+    # net that the first route drew with the signals and a later route held came out of that route
+    # with a wire of the router's own (u_async_fifo.g_entry[1].entry_clk in the first probe round of
+    # run 2026-12-25-repair), so a net is held in every route of the session or in none.
+    set ::held_trunks [lmap net $trunks {expr {[$net getWire] ne "NULL" ? [$net getName] : [continue]}}]
+    incr clock_nets_drawn [llength [route_with_trunks_held 6_2_eco clock_double $::grade(clock_layers) $diode_master \
+        $antenna_rounds $end_iteration [held_trunk_nets]]]
 
     # nets redrawn in part and slew on the extracted wires
     # Around the changed nets the detailed router redraws parts of unchanged double-width clock nets,
@@ -218,7 +235,10 @@ if {$misses} {
             break
         }
         puts "[destroy_net_wires $open_nets] nets without full parasitics lose their wires"
-        incr clock_nets_drawn [llength [route_with_trunks_held 6_2_eco clock_double $::grade(clock_layers) $diode_master $antenna_rounds $end_iteration]]
+        # a held trunk net that this round's repair changed has no wire, is routed with the signals, and
+        # is held in no later route
+        incr clock_nets_drawn [llength [route_with_trunks_held 6_2_eco clock_double $::grade(clock_layers) $diode_master \
+            $antenna_rounds $end_iteration [held_trunk_nets]]]
     }
     filler_placement $fill_cells
     check_placement -verbose
