@@ -432,6 +432,26 @@ proc wire_graph {segments} {
     return $graph
 }
 
+# Nodes that lie on one pin of the net joined to each other at no length: the router joins the parts
+# of a wire through a pin's own shapes, and on net47199 and net47173 of run 2026-12-25-repair the
+# decoded wire was in two parts that met only inside the driver's pin or a diode's pin.
+proc join_pin_nodes {graph net} {
+    foreach term [$net getITerms] {
+        set box [$term getBBox]
+        set inside [lmap node [dict keys $graph] {
+            lassign [split $node ,] x y
+            expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] ? $node : [continue]}
+        }]
+        for {set i 1} {$i < [llength $inside]} {incr i} {
+            set a [lindex $inside 0]
+            set b [lindex $inside $i]
+            dict lappend graph $a [list $b 0]
+            dict lappend graph $b [list $a 0]
+        }
+    }
+    return $graph
+}
+
 proc wire_nearest_node {graph x y} {
     set best ""
     foreach node [dict keys $graph] {
@@ -516,7 +536,7 @@ proc repeat_detoured_nets {pins ratio min_um master prefix} {
         if {$length < $ratio * $span || $length < [flow_dbu $min_um]} {
             continue
         }
-        set graph [wire_graph $segments]
+        set graph [join_pin_nodes [wire_graph $segments] $net]
         set source [wire_nearest_node $graph {*}[iterm_center $driver]]
         lassign [wire_distances $graph $source] distance previous
         set loads {}
@@ -531,9 +551,8 @@ proc repeat_detoured_nets {pins ratio min_um master prefix} {
         if {![llength $over]} {
             set over $loads
         }
-        # A load whose nearest node the decoded wire does not join to the driver's is left out: on
-        # net47199 of the build of 1e930ba, with an SRAM pin diode among its loads, the decoding
-        # left the wire in parts. A net with no such load left gets no repeater.
+        # A load whose nearest node the decoded wire does not join to the driver's is left out, and
+        # a net with no such load left gets no repeater.
         set target ""
         foreach entry $over {
             set node [lindex $entry 1]
