@@ -276,7 +276,14 @@ that drive sinks lose their wires before the route and are routed with the
 signals on their guides: routed around the clock stage's wires of these
 nets, the ECO's route of the build of 64c54d6 left 40 of them with pins that
 their wires no longer reached, and stopped on DRT-0206. The route stage
-fails if it changed a held net or left a ruled net unrouted. The ECO prints how many
+fails if it changed a held net or left a ruled net unrouted. Every route of
+the ECO's session holds the same trunk nets, those that have a wire before
+its first route; one that a probe round's repair changes loses its wire, is
+routed with the signals and is held in no later route. A trunk net that the
+ECO's first route drew with the signals and its next route held came out of
+that route with a wire of the router's own (u_async_fifo.g_entry[1].entry_clk
+in the first probe round of run 2026-12-25-repair), and a held net that gets
+a wire stops the ECO. The ECO prints how many
 ruled nets it drew and how many changed, and fails if more changed than it
 drew.
 
@@ -458,14 +465,25 @@ clk_core arrivals is over 0.45 ns, it removes the fill and works in this order.
    middle of the routed path from the driver to the farthest load over its
    limit, found from the net's wire (repeat_detoured_nets in
    flow/lib/eco.tcl); the repeater drives every load whose routed path passes
-   that point. repair_design cannot mend such a net: it buffers along a
+   that point. The router joins parts of a wire through a pin's own shapes,
+   so the decoded wire's points that lie on one pin of the net are joined at
+   no length (join_pin_nodes); without that, two nets of run
+   2026-12-25-repair decoded into two parts each, and three loads were left
+   out. repair_design cannot mend such a net: it buffers along a
    Steiner estimate, which runs straight over the SRAMs that the route goes
    round. In run 2026-12-24-release, place33776/A kept 0.73 ns of slew on a
    454 um net between the two template SRAMs whose route ran 2,122 um round
    their east end. A round whose repairs change no net and which finds no
    unjoined net ends the probes without routing again, since the route would
-   be the same. At most three probes run, and the log gives the counts of
-   each (FIGURE eco_probe_round_N). A
+   be the same. Each probe's extraction is read back into the ECO's session,
+   and where it misses setup at the slow corner or hold at either corner,
+   timing repair runs on it in the same round (setup margin 0.15 ns, hold
+   margin 0.05 ns), ahead of the estimates: the first repair works on the
+   finish stage's SPEF, where the nets that it changes or makes have no
+   extracted parasitics, and in the trial of the ECO on the build of 64c54d6
+   it read +0.089 ns of setup where the extraction after the route read
+   -0.239 ns at the same SRAM data pin. At most four probes run, and the log
+   gives the counts and slacks of each (FIGURE eco_probe_round_N). A
    comparison of wire lengths cannot serve, because the router writes back
    the wires of every ruled net, changed or not: in run r2 it flagged all
    1,180, and routing the clock tree again raised the clk_core skew to

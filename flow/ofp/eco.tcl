@@ -95,8 +95,11 @@ proc held_trunk_nets {} {
     return [lmap name $::held_trunks {$block findNet $name}]
 }
 
-# rounds of extraction probe and mending after the ECO's route
-set probe_rounds 3
+# rounds of extraction probe and mending after the ECO's route, and the margins of the timing
+# repair on a probe's extraction
+set probe_rounds 4
+set probe_setup_margin 0.15
+set probe_hold_margin 0.05
 # A pin over its limit on a net routed at more than this many times the span of its pins, over at
 # least detour_min_um of wire, gets a repeater at the middle of the route (repeat_detoured_nets).
 set detour_ratio 2.0
@@ -205,13 +208,17 @@ if {$misses} {
     set probe_name 6_2_eco_probe
     for {set round 0} {$round < $probe_rounds} {incr round} {
         lassign [probe_routed_database $probe_name] opens pins
-        puts "FIGURE eco_probe_round_$round [llength $opens] nets without full parasitics, [llength $pins] pins over a limit"
-        if {(![llength $opens] && ![llength $pins]) || $round == $probe_rounds - 1} {
+        flow_read_spef $build_dir/$probe_name.spef
+        set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
+        set hold_slack [tcl::mathfunc::min {*}[lmap name [sta::scenes] {sta::worst_slack_scene [sta::find_scene $name] min}]]
+        puts [format "FIGURE eco_probe_round_$round %d nets without full parasitics, %d pins over a limit, setup %.3f ns, hold %.3f ns" \
+            [llength $opens] [llength $pins] $setup_slack $hold_slack]
+        set timing_miss [expr {$setup_slack < 0 || $hold_slack < 0}]
+        if {(![llength $opens] && ![llength $pins] && !$timing_miss) || $round == $probe_rounds - 1} {
             break
         }
         set changed 0
-        if {[llength $pins]} {
-            flow_read_spef $build_dir/$probe_name.spef
+        if {[llength $pins] || $timing_miss} {
             set before [net_pins]
             global_route -start_incremental
             set ::detour_repeater_index [highest_index detour]
@@ -220,6 +227,17 @@ if {$misses} {
             set slew_margin 0
             set cap_margin 0
             repair_changes $before 0
+            # timing on the extracted wires
+            # In the trial of the ECO on the build of 64c54d6 the first repair read +0.089 ns of setup
+            # on the finish stage's SPEF, and the extraction after the route -0.239 ns at the same
+            # SRAM data pin: the nets that the repair changes or makes have no extracted parasitics
+            # there. On the extraction of the routed ECO only this round's own changes are unmeasured.
+            if {$setup_slack < 0} {
+                repair_timing -setup -setup_margin $probe_setup_margin -max_passes $repair_passes
+            }
+            if {$hold_slack < 0} {
+                repair_timing -hold -hold_margin $probe_hold_margin -max_passes $hold_passes
+            }
             estimate_parasitics -placement
             set changed [repair_changes $before 0]
             lassign $margins slew_margin cap_margin
