@@ -469,7 +469,14 @@ clk_core arrivals is over 0.45 ns, it removes the fill and works in this order.
    so the decoded wire's points that lie on one pin of the net are joined at
    no length (join_pin_nodes); without that, two nets of run
    2026-12-25-repair decoded into two parts each, and three loads were left
-   out. repair_design cannot mend such a net: it buffers along a
+   out. A pin that is over its limit in two probes in a row, through a round
+   of repair_design, gets the repeater whatever the detour once its route is
+   at least 100 um long: in the ECO of commit 27e03db three pins stayed at 0.62
+   ns of slew through three probes, on routes of 358 um over 190 um of span
+   and 1,730 um over 1,354 um. The probe names pins as the timing report
+   does, and an instance name's brackets are escaped in the database
+   (report_iterm); without that, an SRAM pin of u_tpl_buf[0] over its limit
+   was not found and got no repeater. repair_design cannot mend such a net: it buffers along a
    Steiner estimate, which runs straight over the SRAMs that the route goes
    round. In run 2026-12-24-release, place33776/A kept 0.73 ns of slew on a
    454 um net between the two template SRAMs whose route ran 2,122 um round

@@ -365,6 +365,19 @@ proc delay_early_macro_clocks {port limit master stages} {
     return $added
 }
 
+# An instance pin by the name that a timing report gives it. The database keeps the brackets of an
+# instance name escaped (u_tpl_buf\[0\].u_macro), and the report does not.
+proc report_iterm {name} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $name]
+    set cut [string last / $name]
+    if {$iterm eq "NULL" && $cut > 0} {
+        set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]
+        set iterm [$block findITerm $inst[string range $name $cut end]]
+    }
+    return $iterm
+}
+
 # Segments of a net's routed wire, each {x1 y1 x2 y2} in database units, vias left out. Each PATH,
 # JUNCTION, SHORT or VWIRE op of the wire's encoding starts a new chain of points.
 proc wire_segments {net} {
@@ -504,14 +517,39 @@ proc wire_path {previous source target} {
 # repeater drives every load whose routed path passes the middle. repair_design cannot do this: it
 # buffers along a Steiner estimate, which runs straight over the SRAMs that the route goes round
 # (place33776/A of run 2026-12-24-release: 454 um of span, 2,122 um of route).
-proc repeat_detoured_nets {pins ratio min_um master prefix} {
+# A net with a pin in staying gets the repeater whatever its detour, once its route is at least
+# stay_min_um long.
+proc repeat_detoured_nets {pins ratio min_um master prefix {staying {}} {stay_min_um 0}} {
     set block [ord::get_db_block]
     set done [dict create]
     set added 0
+    set over_terms [dict create]
     foreach pin $pins {
-        set iterm [$block findITerm $pin]
+        set iterm [report_iterm $pin]
+        if {$iterm eq "NULL" && [string first / $pin] >= 0} {
+            error "no pin $pin in the database"
+        }
+        if {$iterm ne "NULL"} {
+            dict set over_terms [$iterm getName] 1
+        }
+    }
+    set staying_nets [dict create]
+    foreach pin $staying {
+        set iterm [report_iterm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set staying_nets [[$iterm getNet] getName] 1
+        }
+    }
+    foreach pin $pins {
+        set iterm [report_iterm $pin]
         if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [dict exists $done [$net getName]]} {
             continue
+        }
+        set net_ratio $ratio
+        set net_min_um $min_um
+        if {[dict exists $staying_nets [$net getName]]} {
+            set net_ratio 0
+            set net_min_um $stay_min_um
         }
         dict set done [$net getName] 1
         set driver [net_driver $net]
@@ -533,7 +571,7 @@ proc repeat_detoured_nets {pins ratio min_um master prefix} {
         }
         set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
             [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$length < $ratio * $span || $length < [flow_dbu $min_um]} {
+        if {$length < $net_ratio * $span || $length < [flow_dbu $net_min_um]} {
             continue
         }
         set graph [join_pin_nodes [wire_graph $segments] $net]
@@ -546,7 +584,7 @@ proc repeat_detoured_nets {pins ratio min_um master prefix} {
             }
         }
         set over [lmap entry $loads {
-            expr {[[lindex $entry 0] getName] in $pins ? $entry : [continue]}
+            expr {[dict exists $over_terms [[lindex $entry 0] getName]] ? $entry : [continue]}
         }]
         if {![llength $over]} {
             set over $loads

@@ -105,6 +105,10 @@ set probe_hold_margin 0.05
 set detour_ratio 2.0
 set detour_min_um 200.0
 set detour_master sg13g2_buf_8
+# A pin over its limit in two probes in a row, through a round of repair_design, gets the repeater
+# whatever the detour, once its route is this long: in the ECO of commit 27e03db three pins stayed at
+# 0.62 ns of slew through three probes, on routes of 358 um (span 190 um) and 1,730 um (span 1,354 um).
+set stay_min_um 100.0
 # The func SDC holds scan_en and scan_mode at 0, and the resizer leaves a constant net alone, so
 # both are freed while it repairs. The place stage freed scan_en alone, which left the 46 loads of
 # scan_mode on one net of 2.0 ns slew (run 2026-12-23-closure).
@@ -206,13 +210,15 @@ if {$misses} {
     # is routed again, and pins over their limit on the extracted wires are repaired on that
     # extraction, without margin, and the changed nets routed again.
     set probe_name 6_2_eco_probe
+    set last_pins {}
     for {set round 0} {$round < $probe_rounds} {incr round} {
         lassign [probe_routed_database $probe_name] opens pins
         flow_read_spef $build_dir/$probe_name.spef
+        # worst slack in seconds
         set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
         set hold_slack [tcl::mathfunc::min {*}[lmap name [sta::scenes] {sta::worst_slack_scene [sta::find_scene $name] min}]]
         puts [format "FIGURE eco_probe_round_$round %d nets without full parasitics, %d pins over a limit, setup %.3f ns, hold %.3f ns" \
-            [llength $opens] [llength $pins] $setup_slack $hold_slack]
+            [llength $opens] [llength $pins] [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
         set timing_miss [expr {$setup_slack < 0 || $hold_slack < 0}]
         if {(![llength $opens] && ![llength $pins] && !$timing_miss) || $round == $probe_rounds - 1} {
             break
@@ -222,7 +228,10 @@ if {$misses} {
             set before [net_pins]
             global_route -start_incremental
             set ::detour_repeater_index [highest_index detour]
-            puts "[repeat_detoured_nets $pins $detour_ratio $detour_min_um $detour_master detour] repeaters put in at the middle of detoured routes"
+            set staying [lmap pin $pins {expr {$pin in $last_pins ? $pin : [continue]}}]
+            puts "[repeat_detoured_nets $pins $detour_ratio $detour_min_um $detour_master detour $staying $stay_min_um]\
+                repeaters put in at the middle of detoured routes, or of the routes of [llength $staying] pins over\
+                their limit in the last probe as well"
             set margins [list $slew_margin $cap_margin]
             set slew_margin 0
             set cap_margin 0
@@ -243,6 +252,7 @@ if {$misses} {
             lassign $margins slew_margin cap_margin
             global_route -end_incremental
         }
+        set last_pins $pins
         set open_nets [lmap name $opens {
             set net [[ord::get_db_block] findNet $name]
             expr {$net eq "NULL" ? [continue] : $net}
