@@ -624,7 +624,10 @@ proc repeat_detoured_nets {pins ratio min_um master prefix {staying {}} {stay_mi
         }
         set name [format "%s_%d" $prefix [incr ::detour_repeater_index]]
         set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $master -load_pins [get_pins $moved] -buffer_name $name -net_name ${name}_net \
+        # one get_pins a name: given the list, get_pins finds no pin whose instance name has escaped
+        # brackets (u_tpl_buf\[0\].u_macro/A_DIN[27]), since the list's form braces it
+        set load_pins [concat {*}[lmap pin $moved {get_pins $pin}]]
+        insert_buffer -buffer_cell $master -load_pins $load_pins -buffer_name $name -net_name ${name}_net \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         puts [format "%s: %.0f um routed over %.0f um of span, %s at %.1f %.1f um drives %s" [$net getName] \
             [expr {$length / double($dbu)}] [expr {$span / double($dbu)}] $name [expr {$x / double($dbu)}] \
