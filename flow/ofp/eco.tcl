@@ -66,10 +66,14 @@ proc repair_changes {before timing} {
     }
 
     # legalization
+    # Clock stages are spread with the unchanged cells still locked, so that only changed and new
+    # stages move: spread after the unlock, the ECO of commit 27e03db moved 90 routed clock stages,
+    # and the 127 trunk nets on their pins lost their wires and were routed with the signals (917
+    # exception shapes of the clock routing rule on its final database, none on the route stage's).
     set locked [lock_unchanged_cells $before]
     detailed_placement
-    unlock_cells $locked
     spread_clock_tree {clk_core hclk clk_smp} $::gcell_um $::spread_reach $::spread_rounds
+    unlock_cells $locked
     check_placement -verbose
     global_connect
 
