@@ -437,8 +437,11 @@ clk_core arrivals is over 0.45 ns, it removes the fill and works in this order.
    routed-to-global length ratio of nets between repair buffers (1.156 for
    nets of 100 um and more, which raises a wire-bound slew by about a third).
 5. Cells whose nets did not change are locked while the new and resized cells
-   are legalized, the SRAMs stay fixed, the clock stages are spread as in the
-   clock stage, and every new net above the clock leaves gets clock_double.
+   are legalized and while the changed and new clock stages are spread as in
+   the clock stage; the SRAMs stay fixed, and every new net above the clock
+   leaves gets clock_double. Spread with every cell free, the ECO moved 90
+   routed clock stages, and the 127 trunk nets on their pins were routed with
+   the signals (917 exception shapes in the ECO of commit 27e03db).
    The rule goes on before any wire is taken off, and every changed net,
    including each that gains the rule, loses its wire.
 6. repair_design runs once more on placement estimates, followed by steps 5
