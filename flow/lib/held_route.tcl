@@ -27,10 +27,86 @@ proc route_with_trunks_held {stage rule_name layers diode_master rounds end_iter
     if {$trunks eq "ruled"} {
         set trunks [ruled_trunk_nets $rule_name]
     }
-    set held [hold_net_wires $trunks [rule_spacing_margins $rule_name $layers]]
+    set margins [rule_spacing_margins $rule_name $layers]
+    set held [hold_net_wires $trunks $margins]
+    puts "[hold_wire_patches $held $margins] patches of held wires added to their special wiring"
     puts "[llength $held] ruled trunk nets held, [llength $unrouted] ruled nets without a wire routed with the\
         other nets: [lmap net $unrouted {$net getName}]"
     route_detailed $stage $diode_master $rounds $end_iteration
     release_net_wires $held
     return $unrouted
+}
+
+# The rectangles (patches) of a routed wire, each {layer x0 y0 x1 y1}, which the path iterator does
+# not give, so hold_net_wires leaves them out. The detailed router writes each patch as a path on its layer, a point and a RECT op with
+# its four offsets from that point; one that follows anything else cannot be placed on a layer, and
+# stops the procedure. Left out of a held net's special wiring, the patches were routed over: on the
+# route stage of the build of e11eac4, 45 shorts, such as the Metal3 patch of a via stack of
+# clknet_3_0__leaf_u_ahb_slave.u_wdata_gate.gated_clk at (412.80, 1789.62) um with
+# clkwide_242_net, which the router's own check found on the database and the route did not.
+proc wire_patches {wire} {
+    set layers [dict create]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        dict set layers [$layer getId] $layer
+    }
+    # opcodes of the wire encoding (odb dbWireCodec.h)
+    set PATH 0
+    set X 4
+    set Y 5
+    set VIA 7
+    set TECH_VIA 8
+    set RECT 14
+    set patches {}
+    set layer ""
+    set x ""
+    set y ""
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+        set op [expr {[$wire getOpcode $i] & 0x1f}]
+        set data [$wire getData $i]
+        if {$op == $PATH} {
+            set layer [expr {[dict exists $layers $data] ? [dict get $layers $data] : ""}]
+            set x ""
+            set y ""
+        } elseif {$op == $X} {
+            set x $data
+        } elseif {$op == $Y} {
+            set y $data
+        } elseif {$op == $VIA || $op == $TECH_VIA} {
+            set layer ""
+        } elseif {$op == $RECT} {
+            if {$layer eq "" || $x eq "" || $y eq "" || $i + 3 >= $count} {
+                error "[[$wire getNet] getName]: a patch at opcode $i follows no point on a layer"
+            }
+            set dx0 $data
+            set dy0 [$wire getData [incr i]]
+            set dx1 [$wire getData [incr i]]
+            set dy1 [$wire getData [incr i]]
+            lappend patches [list $layer [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+                [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+        }
+    }
+    return $patches
+}
+
+# The patches of the held wires (items of hold_net_wires) added to their special wiring, widened as
+# the wires are; returns their number. The global route stage holds the ruled nets only for its
+# antenna repair, which routes no wire; there, with the patches added, the legalizer stopped on
+# DPL-0033 (build of 72d01c8), so only the detailed routes add them.
+proc hold_wire_patches {held margins} {
+    set count 0
+    foreach item $held {
+        lassign $item net wire swire
+        foreach patch [wire_patches $wire] {
+            lassign $patch layer x0 y0 x1 y1
+            set margin 0
+            if {[dict exists $margins [$layer getName]]} {
+                set margin [dict get $margins [$layer getName]]
+            }
+            odb::dbSBox_create $swire $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+                [expr {$y1 + $margin}] NONE
+            incr count
+        }
+    }
+    return $count
 }
