@@ -216,6 +216,16 @@ nets:
   as special wiring, which the router keeps as it finds it; the shapes on
   Metal4 and Metal5 are widened by 0.21 um on every side, the rule's spacing
   above the layer's, so that other nets keep the rule's spacing from them;
+- in the detailed routes the wire's patches, the rectangles that the router
+  adds at via stacks and which the path iterator does not give, are copied
+  as well (hold_wire_patches in flow/lib/held_route.tcl). Without them the
+  router drew other nets over the patches: the router's own check found 45
+  shorts and 262 spacing markers on the route stage's database of commit
+  e11eac4, none of which the route had reported, and sign-off of the
+  build of 27e03db failed routing, lvs and drc on them
+  (runs/2026-12-25-held.rst). The global route stage holds the ruled nets
+  through its antenna repair, which routes no wire, without the patches:
+  with them its legalization stopped on DPL-0033;
 - the net is made special and its global-route guides are taken off, since the
   router stops on the guides of a special net (DRT-0218);
 - after the route the special wiring goes, the guides and the wire are put

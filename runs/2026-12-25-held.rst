@@ -6,7 +6,7 @@ from the route stage of run 2026-12-25-repair through the ECO to sign-off.
 It mends five faults of the held-wire route and of the ECO, found in the
 order below. Its first complete build (commit 27e03db) ended SIGNOFF FAIL
 on routing, drc, lvs and electrical; the faults behind those are mended in
-commit 72d01c8, whose build is given under The build of 72d01c8.
+commit 6c7ea62, whose build is given under The build of 6c7ea62.
 
 How it was built
 ----------------
@@ -27,7 +27,12 @@ e11eac4  the route stage again (held_route.tcl changed): its database came out
 b64bd49  the ECO, in a second clone at 7 threads; stopped when the shorts below
          were found, since they come from the route stage
 72d01c8  the clock stage and every later stage again (flow/lib/route.tcl
-         changed), at 12 threads
+         changed), at 12 threads; the global route stage stopped in its
+         antenna repair's legalization on DPL-0033 once the held nets' patches
+         were special wiring there
+6c7ea62  the route stage and every later stage again, at 12 threads, on a fresh
+         copy of the folder of 27e03db (the clock and global route stages
+         skipped on their content hash)
 =======  ========================================================================
 
 The ECO's faults
@@ -91,9 +96,14 @@ clknet_3_0__leaf_u_ahb_slave.u_wdata_gate.gated_clk at (412.23 to 412.42,
 patch at its via stack (RECT -570 -100 0 100 at (412.80, 1789.62) um in the
 DEF). hold_net_wires copied a held wire's paths and vias, which the path
 iterator gives, and not its patches, so the router routed other nets over
-them. Commit 72d01c8 copies them (wire_patches in flow/lib/route.tcl, decoded
-from the wire's opcodes; 129,777 patches of 80,641 wires on that database,
-those of the example net equal to the DEF's). The clock stage's 117 spacing
+them. From commit 6c7ea62 the detailed routes of the route stage and the
+ECO add them to the held nets' special wiring (hold_wire_patches and
+wire_patches in flow/lib/held_route.tcl, decoded from the wire's opcodes;
+129,777 patches of 80,641 wires on that database, those of the example net
+equal to the DEF's). With the patches added in hold_net_wires itself (commit
+72d01c8), the global route stage, which holds the ruled nets through its
+antenna repair without routing, stopped on DPL-0033 in that repair's
+legalization; it now holds them as before. The clock stage's 117 spacing
 markers were not examined.
 
 The build of 27e03db
@@ -123,7 +133,7 @@ own checks of make signoff      scan shift and capture, four-state reset, floorp
                                 917 exception shapes on 118 nets, fails
 ==============================  ===========================================================
 
-The build of 72d01c8
+The build of 6c7ea62
 --------------------
 
 Not finished when this record was written; see runs/runs.rst.
