@@ -136,11 +136,50 @@ own checks of make signoff      scan shift and capture, four-state reset, floorp
 The build of 6c7ea62
 --------------------
 
-Not finished when this record was written; see runs/runs.rst.
+The release build of 1.2. Figures from the stage logs and from ``make signoff
+SIGNOFF_FLAGS=--record`` at 6c7ea62 (runs/signoff.csv), slack in ns.
+
+==============================  ===========================================================
+item                            figure
+==============================  ===========================================================
+route stage                     723 trunk nets held with 7,686 patches, 24 ruled nets
+                                routed with the signals; no router marker. The router's
+                                own check on its database: no short, 77 spacing markers
+                                inside single clock nets on Metal4, 209 minimum-area
+                                markers (45 shorts and 262 spacing markers before)
+finish (extracted)              setup -0.310, hold +0.156 at slow and -0.001 at fast
+ECO before its route            537 tie cells put back, 5 stages ahead of early SRAM
+                                clocks, 2 cells sized up, 533 hold buffers; spreading moved
+                                5 new or changed clock stages, then none; 716 trunk nets
+                                held, 470 ruled nets routed with the signals
+probe rounds                    round 0: no pin over a limit, setup -0.284 (7 cells sized
+                                up); round 1: setup +0.122, hold +0.023, no pin over a
+                                limit; no router marker; 7 trunk nets changed
+sign-off                        SIGNOFF OPEN, 29 checks passed, size open (56,860 cells
+                                against 48,000); setup +0.122 (slow), hold +0.075 (fast);
+                                electrical, routing, lvs, drc passed; 35.42 mW, IR 0.132%
+                                on VDD and 0.112% on VSS
+own checks of make signoff      scan shift through all 8 chains (867 to 868, 89 and 542
+                                flops) and capture, four-state reset, floorplan and scan
+                                targets (16 passed, 52.21%) passed; SRAM read setup +0.716
+                                at slow, input hold +0.075 at fast; clock report: clk_core
+                                insertion 2.225 ns, skew 0.539 ns (clock.txt); clock
+                                routing report: 45 exception shapes on 8 of 724 nets, fails
+                                (clock_route.txt)
+==============================  ===========================================================
+
+The 45 exception shapes lie on the nets of four of the five SRAM clock
+stages that the ECO puts in (clkmacro_1, _2, _3, _5), on three clkbal nets
+beside them and on clknet_4_8__leaf_u_tpl_buf[0].read_clk: nets that the
+ECO changes or adds and routes with the signals. runs/2026-12-25-held.png
+shows the final database (final.def, drawn by scripts/layout_picture.py).
 
 Not run or not checked
 ----------------------
 
 The build of b64bd49 was stopped in its ECO. The trial of e11eac4 was not
-signed off. The clock stage's spacing markers and the route stage's
-minimum-area markers under the router's own check were not examined.
+signed off. The clock stage's 117 spacing markers and the route stage's
+spacing and minimum-area markers under the router's own check were not
+examined; sign-off's routing and drc checks report none of them. The ECO
+cannot yet route a trunk net that it changes on the clock layers alone, so
+its 45 exception shapes stand (signoff/pending).
