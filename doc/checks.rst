@@ -153,6 +153,8 @@ the same netlist with ``--capture``                fail, ``SRAM enables 11111000
                                                    fill, none after the random fill
 final netlist of release 1.1, with ``--capture``   pass, chains of 865 and 866 flops on clk_core, 89 and
                                                    542, no SRAM enable at 1 on 4,414 edges
+final netlist of release 1.2, with ``--capture``   pass, chains of 867 and 868 flops on clk_core, 89 and
+                                                   542, no SRAM enable at 1 on 4,424 edges
 =================================================  ======================================================
 
 Clock insertion and skew

@@ -110,9 +110,8 @@ file.
 
 Signal pins are rectangles of 0.72 um by 0.2 um on Metal2 (south and notch
 south edges) and Metal3 (west and notch west edges), drawn inside the die and
-touching its edge. From commit 5631991 on, clk_smp reaches 2 um into the
-block, so that the via stack to the clock layers stands clear of the notch;
-the views of release 1.1 still draw it 0.72 um. VDD and VSS are pins of USE POWER and USE GROUND made of
+touching its edge, except clk_smp, which reaches 2 um into the block, so
+that the via stack to the clock layers stands clear of the notch. VDD and VSS are pins of USE POWER and USE GROUND made of
 the block's vertical TopMetal1 stripes, 6 um wide. The supply pins lie under
 the TopMetal1 obstruction. Whether a chip router connects to pins that their
 own macro's obstruction covers depends on the router, and this has not been

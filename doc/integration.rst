@@ -8,8 +8,9 @@ deserializer and trigger block. The hand-off views are listed in the Hand-off
 views chapter, and the long-life grade applies to every timing figure.
 
 The figures in this chapter come from the final database and the sign-off
-of run 2026-12-24-detour (sign-off at commit 89ebb16, RTL of the freeze commit
-7608132), whose views are those of release 1.1 (doc/release.rst).
+of run 2026-12-25-held (sign-off of the build of commit 6c7ea62, RTL of the
+freeze commit 7608132 with the repairs after freeze), whose views are those
+of release 1.2 (doc/release.rst).
 
 Outline
 -------
@@ -66,9 +67,8 @@ the pins may have to be drawn by the chip's power grid script.
 Pins
 ----
 
-Every signal pin is a rectangle of 0.72 by 0.2 um that touches the die edge.
-From commit 5631991 on, clk_smp is 2.0 by 0.2 um from the same edge; the
-views of release 1.1 still draw it 0.72 um.
+Every signal pin is a rectangle of 0.72 by 0.2 um that touches the die edge,
+except clk_smp, which is 2.0 by 0.2 um from the same edge.
 Pins on the west edge and on the notch's west edge are on Metal3, the others
 on Metal2. Positions are pin centres, from build/ofp/handoff/ofp_pins.txt,
 which lists every pin. Along each edge a bus runs from bit 0 upward, west to
@@ -128,15 +128,15 @@ on the way from the pads to the cells.
 =============================  ===================  ===============  ======================
 level                          share of 1.20 V      limit            measured
 =============================  ===================  ===============  ======================
-ofp, feed points to cells      3%                   36 mV            VDD 1.43 mV (0.119%),
-                                                                     VSS 0.94 mV (0.078%)
+ofp, feed points to cells      3%                   36 mV            VDD 1.58 mV (0.132%),
+                                                                     VSS 1.34 mV (0.112%)
 chip, pads to feed points      2%                   24 mV            the chip's
 total per rail                 5%                   60 mV
 =============================  ===================  ===============  ======================
 
 The block's drop is sign-off's static IR check at the power of the workload,
-35.66 mW at typ_1p20V_25C (clock tree 15.96 mW, SRAMs 2.58 mW, leakage
-0.02 mW), from the sign-off of run 2026-12-24-detour. The chip must hold its own grid to 24 mV at the feed points at this
+35.42 mW at typ_1p20V_25C (clock tree 15.71 mW, SRAMs 2.58 mW, leakage
+0.02 mW), from the sign-off of run 2026-12-25-held. The chip must hold its own grid to 24 mV at the feed points at this
 power.
 
 Clocks
@@ -163,14 +163,14 @@ of each corner's Liberty model, with the corner's derates (early 0.95, late
 ========  ===================  ===================  ===================
 clock     slow min / max (ns)  typ min / max (ns)   fast min / max (ns)
 ========  ===================  ===================  ===================
-clk_core  1.344 / 2.238        0.895 / 1.382        0.623 / 0.972
-hclk      0.904 / 1.335        0.599 / 0.823        0.412 / 0.581
-clk_smp   0.288 / 1.379        0.195 / 0.829        0.142 / 0.576
+clk_core  1.347 / 2.203        0.887 / 1.331        0.613 / 0.916
+hclk      0.957 / 1.371        0.642 / 0.854        0.452 / 0.607
+clk_smp   0.276 / 1.351        0.183 / 0.809        0.130 / 0.551
 ========  ===================  ===================  ===================
 
 scripts/clock_report.tcl gives the same tree at the slow corner from the port
-net onward: clk_core reaches its 5,191 registers between 1.687 and 2.284 ns
-and its ten SRAM clock pins between 1.729 and 1.878 ns, a skew of 0.597 ns.
+net onward: clk_core reaches its 5,206 registers between 1.689 and 2.225 ns
+and its ten SRAM clock pins between 1.686 and 1.901 ns, a skew of 0.539 ns.
 
 Port budgets
 ------------
@@ -247,19 +247,19 @@ cycles included, so that no capture cycle reads or writes a macro.
 =======  ========  ==============================  ===================
 chain    clock     ports                           flops
 =======  ========  ==============================  ===================
-0 to 5   clk_core  scan_in[0..5], scan_out[0..5]   865 or 866 each
+0 to 5   clk_core  scan_in[0..5], scan_out[0..5]   867 or 868 each
 6        hclk      scan_in[6], scan_out[6]         89
 7        clk_smp   scan_in[7], scan_out[7]         542
 =======  ========  ==============================  ===================
 
-The chain lengths are those of release 1.1's final netlist, whose chains hold
-all 5,822 scan flops. They are stitched after placement by location, and the
+The chain lengths are those of release 1.2's final netlist, whose chains hold
+all 5,837 scan flops. They are stitched after placement by location, and the
 clk_core flops are dealt in equal stretches to chains 0 to 5. A chain never
 ends on a synchronizer's first stage. scripts/scan_shift.sh traces every
 chain of the final netlist and shifts a pattern through it in simulation. On
 this build each pattern arrived at scan_out after exactly the chain's length,
 and no SRAM enable was 1 in the capture cycles. At 25 MHz the longest chain
-shifts in 34.6 us.
+shifts in 34.7 us.
 
 Long-life grade
 ---------------
@@ -304,24 +304,24 @@ the kit's Liberty and sets the derates of grade.tcl.
 Sign-off status
 ---------------
 
-The block is not signed off. The size check fails against the planned 32,000
-cells (specification, Lane count), and so does the clock routing report
+The block is not signed off. The size check stays open against the planned
+32,000 cells (specification, Lane count), and the clock routing report fails
 (doc/release.rst). The other checks of ``make signoff`` passed in run
-2026-12-24-detour.
+2026-12-25-held.
 
 =======================================  ======================================================
 item                                     result
 =======================================  ======================================================
 routing, LVS, DRC, antennas, parasitics  passed
-power, ir                                passed, 35.66 mW and 0.119%
+power, ir                                passed, 35.42 mW and 0.132%
 rebuilt                                  passed, committed LEF and Liberty equal the build
-setup and hold, every mode and corner    passed, +0.197 ns and +0.095 ns
+setup and hold, every mode and corner    passed, +0.122 ns and +0.075 ns
 clocks                                   passed
 transition                               passed, no pin over its limit at any corner
-clk_core skew (own report)               passed, 0.597 ns
-size                                     fails, 56,891 synthesized instances against at most
-                                         48,000
-clock routing rule                       open, 1,318 exception shapes
+clk_core skew (own report)               passed, 0.539 ns
+size                                     open, 56,860 cells (56,891 synthesized instances)
+                                         against at most 48,000
+clock routing rule                       fails, 45 exception shapes on 8 nets
                                          (scripts/clock_route_report.tcl)
 DRC of density                           not checked, the block has no density fill
 =======================================  ======================================================

@@ -1,19 +1,76 @@
 Releases
 ========
 
-Release 1.2, not recorded
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 is to be the layout of the RTL with its repairs after freeze
-(doc/specification.rst, Repairs after freeze) and the clock-first route
-(doc/routing.rst). Run 2026-12-25-repair (runs/2026-12-25-repair.rst) built
-it in a clean clone, from an empty folder at commit 5631991 to the global
-route stage and at later commits for the route stage and the ECO.
-The route stage left no exception shape of the clock routing rule and no
-router marker, but the ECO stopped in its probe round on its own held-wire
-check, so there is no final database. ``make signoff SIGNOFF_FLAGS=--record`` has not run on it, so
-release 1.2 has no sign-off figures, views/ still holds the views of release
-1.1, and the block is not signed off.
+Release 1.2 of ofp is the layout of the RTL with its repairs after freeze
+(doc/specification.rst, Repairs after freeze) and the clock-first route with
+held trunk wires (doc/routing.rst), built in run 2026-12-25-held
+(runs/2026-12-25-held.rst): its stages up to the global route stage come
+from an empty folder at commit 5631991 and were skipped on their content
+hash, and its route stage, finish stage, ECO, GDS and views were built at
+commit 6c7ea62. ``make signoff SIGNOFF_FLAGS=--record`` ran on that build at
+6c7ea62 and ended **SIGNOFF OPEN** with 29 checks passed: every check that ran passed except the size,
+which stays open. The own clock routing report fails, so the block is **not
+signed off**, and ``signoff run signoff/ofp.toml --release`` was not run.
+
+Sign-off
+~~~~~~~~
+
+============================  ==============================================
+check                         result
+============================  ==============================================
+slack, every mode and corner  setup +0.122 ns, hold +0.075 ns
+clocks, corners, sdc,         passed
+constrained, exceptions
+electrical                    passed, no pin over its slew, capacitance or
+                              fanout limit (antenna diodes aside)
+routing, parasitics,          passed, no open, short or marker
+antenna
+LVS, DRC                      passed, no violation of the kit's deck
+power, IR                     35.42 mW at the workload, 0.132% on VDD and
+                              0.112% on VSS
+bench, gatesim, equiv, rtl,   passed, 10,767 cycles per event
+crossings, structure
+coverage, mutants             98.9% lines, 96.2% branches; 27 of 30 and 18 of
+                              20 control mutants caught
+rebuilt                       views/ equal the build's views
+size                          open: 56,860 cells against at most 48,000
+============================  ==============================================
+
+The own checks of the same run pass except the clock routing report (45
+exception shapes): scan shift and capture through all 8 chains, four-state
+reset, floorplan and scan targets (16 passed, 52.21%), SRAM read setup
++0.716 ns at slow and input hold +0.075 ns at fast, and clk_core skew 0.539
+ns with 2.225 ns of insertion (runs/2026-12-25-held/clock.txt).
+
+Open items
+~~~~~~~~~~
+
+The open items stand in signoff/pending and in the own checks of
+``make signoff``.
+
+=====================  ===============================  ==========================================
+item                   figure                           cause
+=====================  ===============================  ==========================================
+size                   56,860 cells, limit 48,000       a lane costs about 8,150 instances, and two
+                                                        lanes miss the cycle limit
+                                                        (doc/specification.rst, Lane count)
+clock routing          45 exception shapes on 8 nets,   the ECO routes the nets that it changes or
+                       limit 0                          adds with the signals, among them its SRAM
+                                                        clock stages (runs/2026-12-25-held.rst)
+=====================  ===============================  ==========================================
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views are written by ``make handoff`` into build/ofp/handoff/ from the
+final database of run 2026-12-25-held, and each is checked after it is
+written (doc/handoff.rst). views/ holds the LEF abstract and the three
+Liberty models of this build, which sign-off's rebuilt check compares with a
+rebuild. The set of views and their make targets are those of release 1.1
+below.
 
 Release 1.1
 -----------
@@ -82,8 +139,8 @@ Hand-off views
 
 The views are written by ``make handoff`` into build/ofp/handoff/ from the
 routed database of run 2026-12-24-detour, and each is checked after it is written
-(doc/handoff.rst). views/ holds the LEF abstract and the three Liberty models
-of this build, which sign-off's rebuilt check compares with a rebuild.
+(doc/handoff.rst). views/ held the LEF abstract and the three Liberty models
+of this build until release 1.2 replaced them.
 
 ==================================  ==========================  =====================================
 view                                file                        make target

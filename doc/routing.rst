@@ -297,18 +297,18 @@ a wire stops the ECO. The ECO prints how many
 ruled nets it drew and how many changed, and fails if more changed than it
 drew.
 
-State of these stages: in run 2026-12-25-repair the clock stage, with the
-clk_smp pin 2 um deep, routed all 1,181 ruled nets with no fault; the grt
-stage kept the wires of all but the 24 ruled nets whose registers moved; the
-route stage, with the 723 trunk nets held, ended with no router marker, and
-scripts/clock_route_report.tcl on its database counted no exception shape on
-the 719 nets above the leaf level. The clk_core skew on the finish stage's
-extraction was 0.599 ns. The ECO routed its changes with no marker, and then
-stopped in its first probe round's route on its own check that no held net
-gets a wire: u_async_fifo.g_entry[1].entry_clk, routed with the signals in
-the ECO's first route, was held in the second and came out with a wire. The
-ECO with held wires has not finished in a run, and its effect on the
-exception count and the skew is not known.
+State of these stages: in run 2026-12-25-held (build of 6c7ea62) the clock
+stage routed all 1,181 ruled nets with no fault; the grt stage kept the wires
+of all but the 24 ruled nets whose registers moved; the route stage held the
+723 trunk nets with their 7,686 patches and ended with no router marker. The
+ECO changed 7 trunk nets and routed 470 ruled nets with the signals, and
+scripts/clock_route_report.tcl on its final database counted 45 exception
+shapes on 8 of 724 nets above the leaf level: the nets of the four SRAM clock
+stages that the ECO puts in (clkmacro), three clkbal nets beside them, and
+clknet_4_8__leaf_u_tpl_buf[0].read_clk (runs/2026-12-25-held/clock_route.txt).
+The router's own check on that route stage's database found no short and 77
+spacing markers, each between shapes of one clock net on Metal4, and 209
+minimum-area markers, which were not examined further.
 
 Timing repair
 -------------

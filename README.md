@@ -9,53 +9,52 @@ the chip's front-end block. It is qualified for 15 years of unattended
 operation, so its sign-off carries an 8% aging derate, tightened transition
 limits and a clock-routing rule.
 
-<img src="runs/2026-12-25-repair.png" alt="routed layout" width="480">
+<img src="runs/2026-12-25-held.png" alt="routed layout" width="480">
 
-The picture is the route stage's database of run 2026-12-25-repair
-(runs/2026-12-25-repair.rst), the layout of the RTL with its repairs after
+The picture is the final database of release 1.2 (run 2026-12-25-held,
+runs/2026-12-25-held.rst), the layout of the RTL with its repairs after
 freeze. RTL freeze is declared on commit 7608132 (three lanes); three
 repairs after freeze (commits d7b6ed0 and 53984c4) make W^0 exactly 1 in
 every butterfly, keep the bridge's response through rst_core_n and register
 EXPONENTS with the result (doc/specification.rst, Repairs after freeze). The
 outline is frozen in flow/ofp/outline_frozen.tcl.
 
-**The block is not signed off.** Release 1.1 (run 2026-12-24-detour, commit
-89ebb16) is the last build that sign-off ran on: it ended SIGNOFF PASS, but
-the own clock routing report failed with 1,318 exception shapes, and its RTL
-lacks the repairs. Release 1.2, the layout of the repaired RTL with the
-clock-first route, ran to the ECO, which stopped in its probe round
-(runs/2026-12-25-repair.rst), so it has no final database. No `make signoff` has run on it, so it has
-no sign-off figures and is not recorded (doc/release.rst).
+**The block is not signed off.** Release 1.2 (run 2026-12-25-held, build of
+commit 6c7ea62) passed every check of sign-off that ran except the size,
+which stays open (56,860 cells against at most 48,000, signoff/pending), so
+sign-off ended SIGNOFF OPEN; the own clock routing report fails with 45
+exception shapes on 8 nets. Release 1.1 (run 2026-12-24-detour, commit
+89ebb16) ended SIGNOFF PASS with 1,318 exception shapes and without the
+repairs (doc/release.rst).
 
 ## Targets and results
 
-Figures of release 1.1 come from run 2026-12-24-detour: `make signoff
-SIGNOFF_FLAGS=--record` at commit 89ebb16 (runs/signoff.csv). Figures of
-release 1.2 come from the build of run 2026-12-25-repair in a clean clone,
-from an empty folder at commit 5631991 to the global route stage and at
-commit 64c54d6 for the route and finish stages (the ECO did not finish),
-read from the stage logs and the project's own scripts; bench, coverage and
-mutants from `make test` at commit 67a3696, whose RTL is that of the head.
+Figures of release 1.2 come from run 2026-12-25-held: `make signoff
+SIGNOFF_FLAGS=--record` on the build of commit 6c7ea62 (runs/signoff.csv),
+whose stages up to the global route stage were built from an empty folder at
+commit 5631991 and skipped on their content hash, and whose route stage and
+later stages were built at 6c7ea62. Figures of release 1.1 come from run
+2026-12-24-detour at commit 89ebb16.
 
 | target | limit | release 1.1 | release 1.2 | source |
 |---|---|---|---|---|
 | event throughput (bench_event_cycles) | at most 11,000 cycles | 10,767 | 10,767 | sign-off bench, workload run |
-| setup, every mode, slow corner with 1.134 derate | slack at least 0 | +0.197 ns | -0.303 ns at the finish stage, before the ECO | sign-off slack; flow report for 1.2 |
-| hold, every mode and corner | slack at least 0 | +0.095 ns | +0.157 ns slow, -0.001 ns fast at the finish stage | sign-off slack; flow report for 1.2 |
-| clock-pin slew at typical, port skew | 150 ps, 0.6 ns | passed | not run | sign-off clocks |
-| clk_core insertion / skew, extracted | 3.0 ns / 0.6 ns | 2.284 / 0.597 ns | 2.170 / 0.599 ns at the finish stage | scripts/clock_report.tcl |
-| transition 0.6 ns data, 0.35 ns clock | zero violations | none | 74 violating pins at the finish stage, before the ECO | sign-off electrical; flow report for 1.2 |
-| clock nets above the leaves on Metal4/Metal5 | zero exceptions | 1,318 shapes | 0 shapes on 719 nets at the route stage; not measured after the ECO | scripts/clock_route_report.tcl |
-| routing, parasitics | clean | passed | route stage 0 router markers | sign-off routing, parasitics; router markers for 1.2 |
-| DRC, LVS, antennas | clean | passed | not run | sign-off drc, lvs, antenna |
-| static IR drop | at most 3% per rail | 0.119% VDD, 0.078% VSS | not run | sign-off power, ir |
+| setup, every mode, slow corner with 1.134 derate | slack at least 0 | +0.197 ns | +0.122 ns | sign-off slack |
+| hold, every mode and corner | slack at least 0 | +0.095 ns | +0.075 ns (fast corner) | sign-off slack |
+| clock-pin slew at typical, port skew | 150 ps, 0.6 ns | passed | passed | sign-off clocks |
+| clk_core insertion / skew, extracted | 3.0 ns / 0.6 ns | 2.284 / 0.597 ns | 2.225 / 0.539 ns | scripts/clock_report.tcl |
+| transition 0.6 ns data, 0.35 ns clock | zero violations | none | none | sign-off electrical |
+| clock nets above the leaves on Metal4/Metal5 | zero exceptions | 1,318 shapes | 45 shapes on 8 of 724 nets, fails | scripts/clock_route_report.tcl |
+| routing, parasitics | clean | passed | passed | sign-off routing, parasitics |
+| DRC, LVS, antennas | clean | passed | passed | sign-off drc, lvs, antenna |
+| static IR drop | at most 3% per rail | 0.119% VDD, 0.078% VSS | 0.132% VDD, 0.112% VSS | sign-off power, ir |
 | starting utilization of the L core | 52 +/- 0.5% | 52.09% | 52.21% | scripts/check_floorplan.tcl |
-| size | at most 1.5 times the planned 32,000 cells (48,000) | 56,570 | 56,891, fails (listed in signoff/pending) | sign-off size; synthesis statistics for 1.2 |
+| size | at most 1.5 times the planned 32,000 cells (48,000) | 56,570 | 56,860 cells (56,891 synthesized instances), open (signoff/pending) | sign-off size |
 | RTL line and branch coverage | at least 90% | 98.7%, 96.0% | 98.9%, 96.2% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
-| scan shift and capture with scan_mode | all 8 chains, SRAMs off | passed | passed on the placed netlist of 64c54d6 in CI | scripts/scan_shift.sh |
+| scan shift and capture with scan_mode | all 8 chains, SRAMs off | passed | passed on the final netlist | scripts/scan_shift.sh |
 | four-state reset | no unknown control output | passed | passed | scripts/reset_4state.sh |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; own clock routing report fails | not run | runs/signoff.csv |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; own clock routing report fails | SIGNOFF OPEN, 29 checks passed, size open; own clock routing report fails | runs/signoff.csv |
 
 ## State
 
@@ -67,39 +66,36 @@ Closed:
   reference whose accuracy is measured at every lag; generated test cases in
   tests/cases/.
 - Full RTL at three lanes, frozen at 7608132 with the repairs after freeze,
-  bit-exact to the model in the bench. Sign-off's gate-level simulation and
-  equivalence proof passed on release 1.1's netlists; on the repaired RTL
-  they run with sign-off, which has not run.
+  bit-exact to the model in the bench; sign-off's gate-level simulation and
+  equivalence proof passed on release 1.2's netlists.
 - The flow from synthesis to GDS under make, with content-hash stamps. The
   ruled clock nets are routed first and alone on Metal4 and Metal5, and the
-  clock trunk nets are held through the signal route and the ECO
-  (doc/routing.rst). The clk_smp pin reaches 2 um into the core, so that the
-  clock stage routes every ruled net; in release 1.2 the route stage left
-  no exception shape of the clock routing rule on 719 nets above the leaf
-  level.
-- Release 1.1's hand-off views (GDS, LEF abstract of the L, Liberty per
-  corner with the grade's derates and limits, SPEF per extraction corner,
-  netlists, flat SDC per mode, pin order and the grade scripts), committed
-  under views/ (doc/handoff.rst, doc/integration.rst, doc/release.rst).
+  clock trunk nets, with their patches, are held through the signal route
+  and the ECO (doc/routing.rst). The ECO repairs setup, hold and the
+  electrical limits on each probe's extraction.
+- Release 1.2's layout and hand-off views (GDS, LEF abstract of the L,
+  Liberty per corner with the grade's derates and limits, SPEF per
+  extraction corner, netlists, flat SDC per mode, pin order and the grade
+  scripts); views/ holds its LEF abstract and Liberty models (doc/handoff.rst,
+  doc/integration.rst, doc/release.rst).
 
 Open:
 
-- Release 1.2 is not signed off and not recorded: its ECO stopped in the
-  probe round on its own held-wire check (u_async_fifo.g_entry[1].entry_clk
-  got a wire while held), so there is no final database, GDS, views or
-  sign-off run of the repaired RTL. The detour repeater's decoding of routed
-  wires loses branches at junctions, by the probable cause given in
-  runs/2026-12-25-repair.rst.
-- The clock routing rule: release 1.1, the last sign-off run, has 1,318
-  exception shapes (signoff/pending). In release 1.2 the route stage has
-  none, but trunk nets that the ECO changes are routed with the signals, and
-  the count after the ECO has not been measured.
-- The size check fails: 56,891 synthesized instances against at most 48,000
-  (signoff/pending, doc/specification.rst, Lane count).
+- The size: 56,860 cells in sign-off's count (56,891 synthesized
+  instances) against at most 48,000 (signoff/pending, doc/specification.rst,
+  Lane count). Sign-off holds the block open on it.
+- The clock routing rule: 45 exception shapes on 8 of 724 nets above the
+  leaf level in release 1.2, all on nets that the ECO changes or adds (the
+  SRAM clock stages and their neighbours), which it routes with the signals
+  (signoff/pending; runs/2026-12-25-held/clock_route.txt).
 - The global route stage's repair and its reports disagree: the report taken
-  after the stage reads a slow-corner hold of -0.496 ns in release 1.2, an
-  estimate on a global route that has no route for the held clock nets; the
-  finish stage's extraction reads +0.157 ns there.
+  after the stage reads a slow-corner hold of -0.496 ns, an estimate on a
+  global route that has no route for the held clock nets; the finish stage's
+  extraction reads -0.001 ns there, and the ECO repairs it.
+- Under the router's own check, the route stage's database of release 1.2
+  has 77 spacing markers inside single clock nets on Metal4 and 209
+  minimum-area markers, which sign-off's routing and drc checks do not
+  report; they were not examined.
 - The lane carry tree was not split: a carry-save version was bit-exact but
   placed worse and over the utilization target, and the setup met without it.
 - Five mutants survive with hand-written arguments (doc/testbench.rst).
@@ -115,7 +111,7 @@ Open:
 
 No script or patch of an earlier ECO or metal change stands outside the flow:
 the ECO stage (flow/ofp/eco.tcl with flow/lib/eco.tcl) is part of every
-build, and in run 2026-12-25-repair it ran at commit 1f0f87f.
+build, and in run 2026-12-25-held it ran at commit 6c7ea62.
 
 ## Building and testing
 
