@@ -305,7 +305,7 @@ ECO changed 7 trunk nets and routed 470 ruled nets with the signals, and
 scripts/clock_route_report.tcl on its final database counted 45 exception
 shapes on 8 of 724 nets above the leaf level: the nets of the four SRAM clock
 stages that the ECO puts in (clkmacro), three clkbal nets beside them, and
-clknet_4_8__leaf_u_tpl_buf[0].read_clk (runs/2026-12-25-held/clock_route.txt).
+clknet_4_8__leaf_u_tpl_buf[0].read_clk (runs/2026-12-25-held/clock_route_exceptions.txt).
 The router's own check on that route stage's database found no short and 77
 spacing markers, each between shapes of one clock net on Metal4, and 209
 minimum-area markers, which were not examined further.

@@ -165,7 +165,7 @@ own checks of make signoff      scan shift through all 8 chains (867 to 868, 89 
                                 at slow, input hold +0.075 at fast; clock report: clk_core
                                 insertion 2.225 ns, skew 0.539 ns (clock.txt); clock
                                 routing report: 45 exception shapes on 8 of 724 nets, fails
-                                (clock_route.txt)
+                                (clock_route_exceptions.txt)
 ==============================  ===========================================================
 
 The 45 exception shapes lie on the nets of four of the five SRAM clock
@@ -173,6 +173,12 @@ stages that the ECO puts in (clkmacro_1, _2, _3, _5), on three clkbal nets
 beside them and on clknet_4_8__leaf_u_tpl_buf[0].read_clk: nets that the
 ECO changes or adds and routes with the signals. runs/2026-12-25-held.png
 shows the final database (final.def, drawn by scripts/layout_picture.py).
+
+``make analyses`` on this build wrote the excerpts in runs/2026-12-25-held/
+(clock.txt, clock_route.txt, named_paths.txt, power_ir.txt, scan_shift.txt,
+sram_paths_slow.txt and sram_paths_fast.txt); clock_route_exceptions.txt,
+from scripts/clock_route_report.tcl on the same final.odb, lists all 45
+exception shapes.
 
 Not run or not checked
 ----------------------

@@ -87,7 +87,7 @@ Open:
 - The clock routing rule: 45 exception shapes on 8 of 724 nets above the
   leaf level in release 1.2, all on nets that the ECO changes or adds (the
   SRAM clock stages and their neighbours), which it routes with the signals
-  (signoff/pending; runs/2026-12-25-held/clock_route.txt).
+  (signoff/pending; runs/2026-12-25-held/clock_route_exceptions.txt).
 - The global route stage's repair and its reports disagree: the report taken
   after the stage reads a slow-corner hold of -0.496 ns, an estimate on a
   global route that has no route for the held clock nets; the finish stage's
