@@ -195,6 +195,9 @@ copy_peaks     3        pulses of A on the even (records 0 and 2) or the
                         others. Each channel peak is exactly 8192, 8320,
                         8448 or 8703 in records 0 and 1, and 8191, -8192,
                         16384 and -16384 in record 2
+last_lag       2        noiseless template B at lag 511, 20,000 then 500
+                        counts, where a bias at output 0 of the inverse
+                        would give lag 0
 =============  =======  ======================================================
 
 Every file holds one hexadecimal word per line, without prefix.

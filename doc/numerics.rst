@@ -12,6 +12,10 @@ All values are two's-complement integers. A complex value has a real and an
 imaginary half. ``>>>`` is an arithmetic right shift (floor).
 
 - ``rsh(v, n)`` is ``(v + 2^(n-1)) >>> n`` for n > 0 and v for n = 0.
+- ``rno(v, n)`` rounds a tie to odd: ``(v + 2^(n-1) - 1) >>> n``, with bit 0
+  set where the n low bits of v are exactly 2^(n-1), for n > 0, and v for
+  n = 0. It is used where ties are frequent, since rsh adds half an LSB at
+  each tie.
 - ``shift(v, n)`` is ``v * 2^n`` for n >= 0 and ``rsh(v, -n)`` for n < 0.
 - ``satN(v)`` clamps v to the range of an N-bit signed integer.
 - ``s(p)`` is the block-floating-point shift for a peak p: 2 if p >= 16384,
@@ -47,11 +51,11 @@ transform, the split and the inverse. A stored 32767 would make each
 product b * W^0 fall short of b * 2^15 by b, so that every rounding
 followed the sign of b and the errors added up at the best lag. For
 k = 128 to 255, W^k = wi(k-128) - j wr(k-128), which needs no rounding, so
-W^128 is exactly -j 2^15. Note that round-half-up then adds a small positive
-bias that sums in the DC bin of the forward transform and in output 0 of the
-inverse (Model, Accuracy). The inverse uses the conjugate (wr, -wi). These
-negations are exact, so a table half of -32768 gives +32768, and the
-products stay exact.
+W^128 is exactly -j 2^15. Their products are exact, so a butterfly with a
+shift meets a tie whenever the discarded bits of a + b are exactly half an
+LSB, and the butterfly rounds ties to odd (rno), which adds no bias. The
+inverse uses the conjugate (wr, -wi). These negations are exact, so a table
+half of -32768 gives +32768, and the products stay exact.
 
 Butterfly
 ---------
@@ -62,8 +66,8 @@ for each half,
 
 ::
 
-    top = sat16((a * 2^15 + P + 2^(14+s)) >>> (15+s))
-    bot = sat16((a * 2^15 - P + 2^(14+s)) >>> (15+s))
+    top = sat16(rno(a * 2^15 + P, 15+s))
+    bot = sat16(rno(a * 2^15 - P, 15+s))
 
 With the shift rule below, no half can reach the saturation bound, and the
 model and the RTL both flag it as an error if one does.
@@ -101,8 +105,8 @@ A = Z_c[k] and B = Z_c[(256 - k) mod 256]:
     E2 = (Ar + Br) + j (Ai - Bi)
     O2 = (Ai + Bi) - j (Ar - Br)
     T  = W^k * O2                                  exact
-    U  = (E2 * 2^15 + T + 2^(15+s)) >>> (16+s)      each half
-    V  = (E2 * 2^15 - T + 2^(15+s)) >>> (16+s)      each half
+    U  = rno(E2 * 2^15 + T, 16+s)                  each half
+    V  = rno(E2 * 2^15 - T, 16+s)                  each half
     X[k]       = sat16(Ur) + j sat16(Ui)
     X[256 - k] = sat16(Vr) - j sat16(Vi)   (the negation saturates too)
 
@@ -114,7 +118,7 @@ word k, bin 256 in the imaginary half of word 0.
 Bin stage
 ---------
 
-The channels are aligned to E = max(e_c): X'_c[k] = rsh(X_c[k], E - e_c)
+The channels are aligned to E = max(e_c): X'_c[k] = rno(X_c[k], E - e_c)
 for each half. Bin 256 is taken as X'_c[256] + j0. For every bin
 k = 1 to 256, with the table words at index w = 2(k-1) and w + 1:
 

@@ -83,7 +83,8 @@ plusargs                                          checks
                                                   a random state`_.
 ``+test=cases +seed=10``                          Cases pulse_pair (back to back), exponents (one record
                                                   at a time, then back to back with EXPONENTS read
-                                                  throughout), fullscale, halves and copy_peaks.
+                                                  throughout), fullscale, halves, copy_peaks and
+                                                  last_lag (template B at lag 511).
 ``+test=window +seed=11``                         Cases window and window_empty, one record at a time.
 ================================================  ==========================================================
 

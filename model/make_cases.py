@@ -145,6 +145,12 @@ def window_empty_records(rng):
     return [detector_record(rng, 4000, 0, 37), detector_record(rng, 0, 0, 0)]
 
 
+# noiseless template B at the last lag of the record, where a bias at output 0 of the inverse
+# would move the best lag to 0
+def last_lag_records(rng):
+    return [ref.to_record(ref.pulse_samples(0, amplitude, 511)) for amplitude in (20000, 500)]
+
+
 CASES = {
     "workload": (workload_records, (0, 511), 1,
                  "Pulses of both templates at assorted amplitudes and lags on correlated noise."),
@@ -162,6 +168,8 @@ CASES = {
                "Lag window 30 to 45, with pulses inside and outside it."),
     "window_empty": (window_empty_records, (100, 99), 6,
                      "Empty lag window (LAG_LO 100, LAG_HI 99)."),
+    "last_lag": (last_lag_records, (0, 511), 9,
+                 "Noiseless template B at lag 511, at 20,000 and at 500 counts."),
 }
 
 

@@ -22,6 +22,19 @@ def rsh(value, n):
     return (value + (1 << (n - 1))) >> n
 
 
+# round half to odd: a tie goes to the odd neighbour. Ties are frequent where the discarded
+# bits are exact (the butterflies and the split at W^0 and W^128, the exponent alignment), and
+# round-half-up would add half an LSB at each, which sums in the DC bin and at output 0 of the
+# inverse.
+def rno(value, n):
+    if n == 0:
+        return value
+    rounded = (value + (1 << (n - 1)) - 1) >> n
+    if value & ((1 << n) - 1) == 1 << (n - 1):
+        rounded |= 1
+    return rounded
+
+
 def shift(value, n):
     if n >= 0:
         return value << n
@@ -217,11 +230,10 @@ def butterfly(a, b, w, s, clips=None, where=""):
     pr = b[0] * w[0] - b[1] * w[1]
     pi = b[0] * w[1] + b[1] * w[0]
     n = 15 + s
-    half = 1 << (14 + s)
-    top_r, c0 = saturate(((a[0] << 15) + pr + half) >> n, 16)
-    top_i, c1 = saturate(((a[1] << 15) + pi + half) >> n, 16)
-    bot_r, c2 = saturate(((a[0] << 15) - pr + half) >> n, 16)
-    bot_i, c3 = saturate(((a[1] << 15) - pi + half) >> n, 16)
+    top_r, c0 = saturate(rno((a[0] << 15) + pr, n), 16)
+    top_i, c1 = saturate(rno((a[1] << 15) + pi, n), 16)
+    bot_r, c2 = saturate(rno((a[0] << 15) - pr, n), 16)
+    bot_i, c3 = saturate(rno((a[1] << 15) - pi, n), 16)
     if clips is not None:
         check_clip(clips, where, c0, c1, c2, c3)
     return (top_r, top_i), (bot_r, bot_i)
@@ -282,11 +294,10 @@ def split(spectrum, table, clips=None):
         tr = o2r * wr - o2i * wi
         ti = o2r * wi + o2i * wr
         n = 16 + s
-        half = 1 << (15 + s)
-        ur, c0 = saturate(((e2r << 15) + tr + half) >> n, 16)
-        ui, c1 = saturate(((e2i << 15) + ti + half) >> n, 16)
-        vr, c2 = saturate(((e2r << 15) - tr + half) >> n, 16)
-        vi, c3 = saturate(((e2i << 15) - ti + half) >> n, 16)
+        ur, c0 = saturate(rno((e2r << 15) + tr, n), 16)
+        ui, c1 = saturate(rno((e2i << 15) + ti, n), 16)
+        vr, c2 = saturate(rno((e2r << 15) - tr, n), 16)
+        vi, c3 = saturate(rno((e2i << 15) - ti, n), 16)
         vi_neg, c4 = saturate(-vi, 16)
         flags.append(c0 or c1 or c2 or c3 or c4)
         if k == 0:
@@ -350,7 +361,7 @@ def sat_rsh(value, n, flags):
 
 def align(spectra, exponents):
     top = max(exponents)
-    return [[(rsh(re, top - e), rsh(im, top - e)) for re, im in bins]
+    return [[(rno(re, top - e), rno(im, top - e)) for re, im in bins]
             for bins, e in zip(spectra, exponents)], top
 
 

@@ -311,15 +311,17 @@ def accuracy(design, seed=11, events=ACCURACY_EVENTS):
 
 
 # noiseless pulses at every lag, since rounding errors that follow the signal add up at the best lag
-SWEEP_EVENTS = [(20000, 0), (500, 0), (0, 500), (0, 20000)]
+SWEEP_EVENTS = [(30000, 0), (20000, 0), (16000, 0), (8000, 0), (2000, 0), (500, 0),
+                (0, 500), (0, 2000), (0, 8000), (0, 20000)]
 
 
 def lag_sweep(design, amp_a, amp_b, lags=range(SAMPLES)):
-    worst = dict(amp_a=0.0, amp_b=0.0, chi2=0.0, lag_misses=0)
+    worst = dict(amp_a=0.0, amp_b=0.0, amp_b_low=0.0, chi2=0.0, lag_misses=0)
     for lag in lags:
         event, model, result = compare(to_record(pulse_samples(amp_a, amp_b, lag)), design)
         worst["amp_a"] = max(worst["amp_a"], abs(model["amp_a"] - result["amp_a"]))
         worst["amp_b"] = max(worst["amp_b"], abs(model["amp_b"] - result["amp_b"]))
+        worst["amp_b_low"] = max(worst["amp_b_low"], result["amp_b"] - model["amp_b"])
         worst["chi2"] = max(worst["chi2"], abs(model["chi2"]) / result["chi2_0"])
         worst["lag_misses"] += model["lag"] != lag
     return worst
@@ -329,11 +331,13 @@ def main():
     import make_cases
     design = make_cases.design()
     if sys.argv[1:] == ["--sweep"]:
-        print(f"{'A':>6} {'B':>6} {'amp_a error':>12} {'amp_b error':>12} {'chi2/chi2_0':>12} {'lag misses':>10}")
+        print(f"{'A':>6} {'B':>6} {'amp_a error':>12} {'amp_b error':>12} {'amp_b low':>10} {'of pulse':>9} "
+              f"{'chi2/chi2_0':>12} {'lag misses':>10}")
         for amp_a, amp_b in SWEEP_EVENTS:
             worst = lag_sweep(design, amp_a, amp_b)
-            print(f"{amp_a:6d} {amp_b:6d} {worst['amp_a']:12.2f} {worst['amp_b']:12.2f} "
-                  f"{100 * worst['chi2']:11.3f}% {worst['lag_misses']:10d}")
+            share = max(worst["amp_a"], worst["amp_b"]) / max(amp_a, amp_b)
+            print(f"{amp_a:6d} {amp_b:6d} {worst['amp_a']:12.2f} {worst['amp_b']:12.2f} {worst['amp_b_low']:10.2f} "
+                  f"{100 * share:8.3f}% {100 * worst['chi2']:11.3f}% {worst['lag_misses']:10d}")
         return
     print(f"{'A':>6} {'B':>6} {'K':>5} {'lag':>7} {'amp_a':>19} {'amp_b':>19} {'chi2':>19} {'chi2_0':>9}")
     for row in accuracy(design):

@@ -124,8 +124,6 @@ def test_fullscale_tone_at_every_bin():
         assert_rounding_level(*forward_error(make_cases.tone(k, 0.37 * k)))
 
 
-# listed miss: with W^0 exact, round-half-up's bias adds up in the DC bin
-@pytest.mark.xfail(strict=True, reason="DC bin up to 11.2 LSB off, over the 6 LSB bound")
 def test_random_records_near_full_scale(design):
     rng = np.random.default_rng(21)
     for _ in range(4):
@@ -145,8 +143,6 @@ def test_realistic_pulses_without_bin_saturation(design):
             assert not event.bin_sat and not event.chi_sat and event.clips == []
 
 
-# listed miss: with W^0 exact, round-half-up's bias adds up at output 0
-@pytest.mark.xfail(strict=True, reason="output 0 of random full-scale inputs 6.7 LSB off, over the 6 LSB bound")
 def test_inverse_fullscale_inputs():
     rng = np.random.default_rng(22)
     inputs = []
@@ -242,15 +238,24 @@ def test_against_double_precision(design):
         assert abs(model["chi2"] - result["chi2"]) <= 0.01 * result["chi2_0"] + 2
 
 
-# every seventh lag, so the sweep covers the whole record in a few seconds
-SWEEP_LAGS = range(0, 512, 7)
-
-
+# noiseless pulses at every lag, the last lag of the record included, since rounding errors
+# that follow the signal add up at the best lag and a bias at output 0 of the inverse favours lag 0
 def test_template_a_at_every_lag(design):
-    worst = ref.lag_sweep(design, 20000, 0, SWEEP_LAGS)
+    worst = ref.lag_sweep(design, 20000, 0)
     assert worst["lag_misses"] == 0
     assert worst["amp_a"] <= 0.0005 * 20000
     assert worst["chi2"] <= 0.0021
+
+
+def test_template_b_at_every_lag(design):
+    assert ref.lag_sweep(design, 0, 20000)["lag_misses"] == 0
+
+
+def test_template_b_at_last_lag(design):
+    amplitudes = (100, 200, 300, 500, 700, 1000, 1500, 2000, 3000, 4000, 5000, 6000, 8000, 10000,
+                  12000, 14000, 16000, 18000, 20000, 22000, 24000, 26000, 28000, 30000)
+    for amplitude in amplitudes:
+        assert ref.lag_sweep(design, 0, amplitude, [511])["lag_misses"] == 0, amplitude
 
 
 def test_noise_only_chi2(design):

@@ -206,15 +206,25 @@ module ofp_bin_ctrl #(
     end
   end
 
+  // rounding right shift, a tie to odd: partial keeps one bit below the result, and a tie is
+  // that bit set with nothing below it
   function automatic logic [15:0] round_shift16(input logic [15:0] value, input logic [4:0] amount);
     logic signed [16:0] extended;
     logic signed [16:0] partial;
+    logic [15:0]        below;
+    logic               tie;
     extended = {value[15], value};
     if (amount == 5'd0) begin
       round_shift16 = value;
     end else begin
       partial = extended >>> (amount - 5'd1);
-      round_shift16 = 16'((partial + 17'sd1) >>> 1);
+      below = value & 16'((17'd1 << (amount - 5'd1)) - 17'd1);
+      tie = partial[0] && (below == 16'd0);
+      if (tie) begin
+        round_shift16 = 16'(partial >>> 1) | 16'd1;
+      end else begin
+        round_shift16 = 16'((partial + 17'sd1) >>> 1);
+      end
     end
   endfunction
 

@@ -196,7 +196,8 @@ module ofp_lane (
     rows_im = product_rows(m1_hi[2], m1_lo[2], m1_neg_2, m1_hi[3], m1_lo[3], m1_neg_3, split_hold ? ext_im : '0);
     base_re = 36'(a_hold_re) <<< 15;
     base_im = 36'(a_hold_im) <<< 15;
-    base_round = 36'd1 << (5'd14 + 5'(split_hold) + 5'(shift_hold));
+    // half an LSB less one, so that a tie rounds down here and is set odd by round_sat
+    base_round = (36'd1 << (5'd14 + 5'(split_hold) + 5'(shift_hold))) - 36'd1;
     top_rows_re = butterfly_rows(rows_re, base_re, base_round, 1'b0);
     top_rows_im = butterfly_rows(rows_im, base_im, base_round, 1'b0);
     bot_rows_re = butterfly_rows(rows_re, base_re, base_round, 1'b1);
@@ -219,7 +220,7 @@ module ofp_lane (
     out_shift <= 3'(shift_hold) + 3'(split_hold);
   end
 
-  // shift by 15 + out_shift and saturate
+  // shift by 15 + out_shift, round a tie to odd and saturate
   logic signed [15:0] res_top_re;
   logic signed [15:0] res_top_im;
   logic signed [15:0] res_bot_re;
@@ -228,19 +229,36 @@ module ofp_lane (
   logic [3:0]         res_clip;
 
   // out_shift is at most 4 (shift 3 and the split)
+  // a tie left all bits below the field set, since half an LSB less one was added
   function automatic logic [16:0] round_sat(input logic [35:0] value, input logic [2:0] shift_code);
     logic [15:0] field;
     logic        fits;
+    logic        tie;
     field = 16'(value >> (6'd15 + 6'(shift_code)));
     case (shift_code)
-      3'd0: fits = (value[35:30] == {6{value[35]}});
-      3'd1: fits = (value[35:31] == {5{value[35]}});
-      3'd2: fits = (value[35:32] == {4{value[35]}});
-      3'd3: fits = (value[35:33] == {3{value[35]}});
-      default: fits = (value[35:34] == {2{value[35]}});
+      3'd0: begin
+        fits = (value[35:30] == {6{value[35]}});
+        tie = &value[14:0];
+      end
+      3'd1: begin
+        fits = (value[35:31] == {5{value[35]}});
+        tie = &value[15:0];
+      end
+      3'd2: begin
+        fits = (value[35:32] == {4{value[35]}});
+        tie = &value[16:0];
+      end
+      3'd3: begin
+        fits = (value[35:33] == {3{value[35]}});
+        tie = &value[17:0];
+      end
+      default: begin
+        fits = (value[35:34] == {2{value[35]}});
+        tie = &value[18:0];
+      end
     endcase
     if (fits) begin
-      return {1'b0, field};
+      return {1'b0, field[15:1], field[0] | tie};
     end
     return value[35] ? {1'b1, 16'h8000} : {1'b1, 16'h7fff};
   endfunction

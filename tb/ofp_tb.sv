@@ -1579,6 +1579,7 @@ module ofp_tb;
     run_case("fullscale", 0);
     run_case("halves", 1);
     run_case("copy_peaks", 1);
+    run_case("last_lag", 1);
     reg_expect(ADDR_EVENT_COUNT, results_seen, "EVENT_COUNT after the cases");
   endtask
 
