@@ -147,7 +147,9 @@ offset   name            type  bits
 0x0004   CTRL            RW    0 ENABLE: start events on complete records
 0x0008   STATUS          RO    0 BUSY: an event is in progress;
                                 1 RECORD: a complete record waits;
-                                2 BIN_SAT: bin_sat of the last result
+                                2 BIN_SAT: bin_sat of the last result of
+                                the lag stage, which can still wait to
+                                enter the output register
 0x000C   SHIFTS          RW    5:0 WHITEN_SHIFT, 11:6 CORR_SHIFT,
                                 17:12 CHI_ALIGN_SHIFT, 23:18 AMP_SHIFT,
                                 29:24 CHI_OUT_SHIFT
@@ -159,7 +161,9 @@ offset   name            type  bits
 0x0024   DISCARD_COUNT   RC    15:0 discarded records, saturates
 0x0028   NOSTART_COUNT   RC    15:0 samples without a start, saturates
 0x002C   EXPONENTS       RO    4:0 forward exponent E, 12:8 inverse exponent,
-                                both of the last result
+                                both of the last result of the lag stage,
+                                which can still wait to enter the output
+                                register
 =======  ==============  ====  ================================================
 
 RC counters are cleared by any write. An increment in the same cycle as the

@@ -225,12 +225,11 @@ Accuracy
 --------
 
 Against double precision on the same input, forward transform and split
-outputs lie within 4.3 LSB of the final exponent (1.3 LSB rms) for
+outputs lie within 2.9 LSB of the final exponent (1.2 LSB rms) for
 full-scale square waves, Nyquist tones, full-scale tones in every bin and
-random records within 2^14, except the DC bin, which is up to 11.2 LSB off.
-The inverse of the full-scale inputs of the model tests lies within 3.1 LSB
-(1.7 LSB rms), except output 0, which is up to 6.7 LSB off. Both exceptions
-come from round-half-up, whose bias adds up where every rank uses W^0.
+random records within 2^14, the DC bin within 1.8 LSB. The inverse of the
+full-scale inputs of the model tests lies within 2.4 LSB (1.2 LSB rms),
+output 0 within 0.7 LSB (``python3 model/transform_errors.py``).
 
 Results for pulses on noise, model against reference
 (``python3 model/reference.py``):
@@ -243,55 +242,54 @@ A       B       K    amp_a                  amp_b                  chi2
 0       60      0+1  -15.37 / -15.34        59.08 / 59.11          2,103.8 / 2,104.6
 150     100     0+2  165.01 / 164.97        108.73 / 108.85        2,092.2 / 2,092.3
 500     0       0+3  506.58 / 506.80        -6.55 / -6.53          2,012.2 / 2,008.6
-0       800     2+3  1.23 / 2.02            802.62 / 803.02        2,026.5 / 2,023.9
-2,000   1,500   4+1  2,001.36 / 2,001.12    1,499.18 / 1,501.07    2,242.8 / 2,067.2
-5,000   0       3+3  4,998.26 / 4,998.43    5.63 / 4.87            1,997.8 / 1,986.6
-0       8,000   6+2  -22.67 / 0.24          7,982.02 / 7,998.72    8,334.8 / 1,999.5
-12,000  4,000   5+2  12,000.28 / 12,001.58  3,995.06 / 3,995.68    2,659.0 / 2,006.9
-20,000  0       5+3  20,006.60 / 20,008.02  -1.22 / -6.17          3,317.0 / 2,087.7
-0       20,000  7+2  -35.07 / 6.45          19,966.13 / 19,997.82  35,841.0 / 2,043.4
-28,000  0       6+3  27,995.10 / 27,992.32  0.85 / -3.34           -5,204.0 / 2,009.4
+0       800     2+3  2.04 / 2.02            802.74 / 803.02        2,030.5 / 2,023.9
+2,000   1,500   4+1  2,002.60 / 2,001.12    1,499.47 / 1,501.07    2,143.5 / 2,067.2
+5,000   0       3+3  4,998.20 / 4,998.43    5.41 / 4.87            1,967.8 / 1,986.6
+0       8,000   6+2  -17.60 / 0.24          7,983.60 / 7,998.72    8,487.0 / 1,999.5
+12,000  4,000   5+2  11,997.98 / 12,001.58  3,995.14 / 3,995.68    3,428.8 / 2,006.9
+20,000  0       5+3  20,006.60 / 20,008.02  -1.22 / -6.17          2,989.5 / 2,087.7
+0       20,000  7+2  18.44 / 6.45           19,980.69 / 19,997.82  23,712.0 / 2,043.4
+28,000  0       6+3  27,991.88 / 27,992.32  0.38 / -3.34           6,522.0 / 2,009.4
 ======  ======  ===  =====================  =====================  ==================
 
-The best lag agrees on every event of this table. Amplitudes agree within
-0.25 counts up to 500 counts and within 0.05% for template A at any
-amplitude. Template B reads up to 0.2% low above a few thousand counts, with
-a cross-talk into A of the same size. Its spectrum falls steeply, so from bin
-128 upward Pa16 and Pb16 are below half an LSB and round to zero, and these
-bins add coherently at the best lag. The chi-square agrees within a few units
-while chi2_0 stays below about 10^4, and its error then grows to about 0.3%
-of chi2_0. Both limits come from the 16-bit correlation words, and no choice
-of the shifts removes them without saturating Z or lowering the chi-square
-range above.
+The best lag agrees on every event of this table, and the chi-square agrees
+within a few units while chi2_0 stays below about 10^4.
 
 Rounding errors that follow the signal add up at the best lag, so the
-figures are also measured on noiseless pulses at each of the 512 lags
-(``python3 model/reference.py --sweep``). Errors are in counts, and the
+bounds are measured on noiseless pulses at each of the 512 lags
+(``python3 model/reference.py --sweep``). Errors are in counts, the
+fraction is the larger error over the pulse's amplitude, and the
 chi-square is that of the exact match, as a fraction of chi2_0.
 
-==========  ===========  ===========  =============  ===========================
-pulse       amp_a error  amp_b error  chi2 / chi2_0  best lag
-==========  ===========  ===========  =============  ===========================
-A 20,000    9.82         8.49         0.076%         right at every lag
-A 500       0.27         0.22         0.129%         right at every lag
-B 500       7.46         1.31         0.640%         0 for a pulse at lag 511
-B 20,000    276.58       44.80        0.402%         0 for a pulse at lag 511
-==========  ===========  ===========  =============  ===========================
+==========  ===========  ===========  ========  =============  ==========
+pulse       amp_a error  amp_b error  fraction  chi2 / chi2_0  best lag
+==========  ===========  ===========  ========  =============  ==========
+A 30,000    16.01        13.35        0.053%    0.100%         every lag
+A 20,000    9.82         7.62         0.049%    0.085%         every lag
+A 16,000    9.37         6.33         0.059%    0.097%         every lag
+A 8,000     4.14         2.94         0.052%    0.113%         every lag
+A 2,000     1.07         0.83         0.053%    0.111%         every lag
+A 500       0.27         0.22         0.054%    0.129%         every lag
+B 500       2.14         1.19         0.428%    0.369%         every lag
+B 2,000     10.28        4.49         0.514%    0.371%         every lag
+B 8,000     35.98        17.63        0.450%    0.390%         every lag
+B 20,000    78.65        38.82        0.393%    0.325%         every lag
+==========  ===========  ===========  ========  =============  ==========
 
-Template A stays within 0.05% and its exact match below 0.21% of chi2_0 at
-every lag. At 500 counts it reads up to 0.27 counts off, beyond the 0.25
-counts of the table above. Template B's figures miss. Its exact match
-reaches 0.64% of chi2_0 at 500 counts and 0.40% at 20,000, and it reads up
-to 1.31 counts off at 500 counts. For a B pulse at lag 511 the best lag is
-0, because round-half-up adds a small positive bias to output 0 of the
-inverse (Numerics, Twiddles), and the amplitudes are then those of the
-neighbouring lag. Without lag 511 the cross-talk into A is at most 4.0
-counts at 500 counts and 148 counts at 20,000.
+Over every lag, template A reads within 0.06% of its amplitude from 500 to
+30,000 counts (within 0.05% at 20,000 counts), and its exact match stays
+below 0.13% of chi2_0. Template B reads up to 0.24% low and never further
+high, its cross-talk into A reaches 0.51% of B's amplitude, and its exact
+match reaches 0.39% of chi2_0. Template B's spectrum falls steeply, so from
+bin 128 upward Pa16 and Pb16 are below half an LSB and round to zero, and
+these bins add coherently at the best lag. These limits come from the
+16-bit correlation words, and no choice of the shifts removes them without
+saturating Z or lowering the chi-square range above.
 
 Model tests
 -----------
 
-``python3 -m pytest model/test_model.py`` runs in about 16 s.
+``python3 -m pytest model/test_model.py`` runs in about 65 s.
 
 ===========================  ===================================================
 group                        checks
@@ -303,11 +301,7 @@ block floating point         crafted rank-3 operands (16,000 + j16,000 at
                              tones at all 257 bins, random records near 2^14,
                              full-scale inverse inputs: no clip, error within
                              6 LSB and 2 LSB rms. A butterfly without its
-                             shift must flag a clip. Two runs are listed
-                             misses (expected to fail): the DC bin of random
-                             records near 2^14 is up to 11.2 LSB off, and
-                             output 0 of random full-scale inverse inputs
-                             6.7 LSB
+                             shift must flag a clip
 chi-square baseline          exact template match below 1% of chi2_0, chi2_0
                              of full-scale records and of the extreme
                              44-bit case within range
@@ -319,8 +313,10 @@ double precision             the accuracy events above: same best lag from 500
                              chi-square within 1% of chi2_0 plus 2, no
                              saturation. Noise alone averages near 2044
 every lag                    noiseless template A at 20,000 counts at every
-                             seventh lag: right lag, amp_a within 0.05%, exact
-                             match below 0.21% of chi2_0
+                             lag: right lag, amp_a within 0.05%, exact match
+                             below 0.21% of chi2_0; template B at 20,000
+                             counts at every lag and at lag 511 at 24
+                             amplitudes from 100 to 30,000 counts: right lag
 lag stage and words          tie rule, window, empty window, chi_sat from
                              chi2_0', packing and register round trips
 cases                        every case recomputes its expected.hex and

@@ -209,8 +209,15 @@ keep their value through rst_core_n. hclk sees that reset only two hclk edges
 later, so a clear in the last two hclk cycles of an access would end it OKAY
 with data 0.
 
-A register transfer has 8 or 9 wait states and a table read one more,
-depending on the phase between hclk and clk_core.
+For every pair of clock frequencies within the 1% tolerance, a register
+transfer or a table write has 8 wait states and a table read 8 or 9, when
+each synchronizer takes a change at the first edge after it, as in RTL
+simulation: the wait states are 6 + floor((p + N Tc) / Th), with Tc and Th
+the clk_core and hclk periods, p the time from the request toggle to the
+next clk_core edge (0 < p <= Tc), and N 5 for a register transfer or table
+write and 7 for a table read. A synchronizer that takes a change one edge
+late adds one cycle of its clock, so on silicon every transfer has 8 to 10
+wait states.
 
 While busy is 1 the core drives the table macros through cov_read, cov_addr,
 tpl_read, tpl_addr, twd_read and twd_addr, with write held at 0. While busy

@@ -73,6 +73,9 @@ def test_rounding_primitives():
     assert fixed.rsh(5, 1) == 3
     assert fixed.rsh(-5, 1) == -2
     assert fixed.rsh(7, 0) == 7
+    assert [fixed.rno(v, 1) for v in (5, 3, -5, -3, 4)] == [3, 1, -3, -1, 2]
+    assert [fixed.rno(v, 2) for v in (6, 10, 7, -6, -7)] == [1, 3, 2, -1, -2]
+    assert fixed.rno(7, 0) == 7
     assert fixed.shift(-3, 2) == -12
     assert fixed.shift(-6, -2) == -1
     assert fixed.saturate(1 << 43, 44) == ((1 << 43) - 1, True)

@@ -99,13 +99,13 @@ Open:
 - The lane carry tree was not split: a carry-save version was bit-exact but
   placed worse and over the utilization target, and the setup met without it.
 - Five mutants survive with hand-written arguments (doc/testbench.rst).
-- Model accuracy (doc/model.rst, Accuracy), listed misses: with W^0 exact,
-  round-half-up's bias adds up in the DC bin of the forward transform (up to
-  11.2 LSB, over the model test's 6 LSB) and at output 0 of the inverse (6.7
-  LSB); both tests stay in as strict expected failures. Template A at 500
-  counts reads up to 0.27 counts off over all lags, against 0.25. Template B
-  reads up to 1.31 counts off at 500 counts and its exact match reaches 0.64%
-  of chi2_0, over 0.21%; a B pulse at lag 511 gives best lag 0.
+- Model accuracy (doc/model.rst, Accuracy), over every lag: template A reads
+  within 0.06% of its amplitude from 500 to 30,000 counts, and within 0.05%
+  only at some amplitudes (0.049% at 20,000 counts, 0.054% at 500, 0.059% at
+  16,000); its exact match stays below 0.13% of chi2_0. Template B reads up
+  to 0.24% low, its cross-talk into A reaches 0.51% of B's amplitude and its
+  exact match 0.39% of chi2_0, over the 0.21% that template A meets; these
+  come from the 16-bit correlation words.
 - The Liberty models shift input constraints rise and fall alike and give late
   output delays only; no chip tool has read the views.
 
