@@ -544,8 +544,8 @@ the change does not touch, and the butterfly check of ofp_fft_addr (at most
 Repairs after freeze
 ~~~~~~~~~~~~~~~~~~~~
 
-Three faults of the frozen RTL, each shown by a failing test, are repaired on
-commits d7b6ed0 and 53984c4. The outline is kept.
+Four faults of the frozen RTL, each shown by a failing test, are repaired on
+commits d7b6ed0, 53984c4 and a5b915c. The outline is kept.
 
 =======================  ===================================================
 module                   change
@@ -563,10 +563,17 @@ ofp_regs                 bridge_rdata and bridge_error have no reset.
 ofp_lag, ofp             EXPONENTS shows exponents registered with the
                          result. Reason: reads between two results showed
                          the running event (bench)
+ofp_lane, ofp_bin_ctrl   the butterflies, the split and the exponent
+                         alignment round a tie to odd (Numerics, rno).
+                         Reason: round-half-up's bias at the exact W^0 and
+                         W^128 summed at output 0 of the inverse, and a
+                         template-B pulse at lag 511 gave lag 0 (model
+                         tests test_template_b_at_every_lag and
+                         test_template_b_at_last_lag, bench case last_lag)
 =======================  ===================================================
 
-The bench runs and the event cycles (10,767) are unchanged, and the
-synthesized netlist grows from 56,570 to 56,891 instances.
+The event cycles (10,767) are unchanged, and the synthesized netlist grows
+from 56,570 to 57,603 instances (56,891 before the tie rounding).
 
 Routing channels
 ~~~~~~~~~~~~~~~~

@@ -220,11 +220,7 @@ module ofp_bin_ctrl #(
       partial = extended >>> (amount - 5'd1);
       below = value & 16'((17'd1 << (amount - 5'd1)) - 17'd1);
       tie = partial[0] && (below == 16'd0);
-      if (tie) begin
-        round_shift16 = 16'(partial >>> 1) | 16'd1;
-      end else begin
-        round_shift16 = 16'((partial + 17'sd1) >>> 1);
-      end
+      round_shift16 = 16'((partial + 17'(!tie)) >>> 1) | 16'(tie);
     end
   endfunction
 

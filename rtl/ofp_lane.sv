@@ -204,11 +204,30 @@ module ofp_lane (
     bot_rows_im = butterfly_rows(rows_im, base_im, base_round, 1'b1);
   end
 
+  // A tie leaves every bit below the field of the sum set, since half an LSB less one was added.
+  // The two carry-save rows add to all ones there exactly when they differ in every bit, so the tie
+  // is read from the rows beside the carry-propagate add, and the low bits of the sums are not kept.
+  function automatic logic tie_of(input logic [71:0] rows, input logic [2:0] shift_code);
+    logic [18:0] differ;
+    differ = rows[18:0] ^ rows[54:36];
+    case (shift_code)
+      3'd0: return &differ[14:0];
+      3'd1: return &differ[15:0];
+      3'd2: return &differ[16:0];
+      3'd3: return &differ[17:0];
+      default: return &differ[18:0];
+    endcase
+  endfunction
+
   logic signed [35:0] sum_top_re;
   logic signed [35:0] sum_top_im;
   logic signed [35:0] sum_bot_re;
   logic signed [35:0] sum_bot_im;
   logic [2:0]         out_shift;
+  logic [2:0]         next_shift;
+  logic [3:0]         tie;
+
+  assign next_shift = 3'(shift_hold) + 3'(split_hold);
 
   always_ff @(posedge lane_clk) begin
     p_re <= 34'(finish_rows(rows_re));
@@ -217,7 +236,9 @@ module ofp_lane (
     sum_top_im <= top_rows_im[35:0] + top_rows_im[71:36];
     sum_bot_re <= bot_rows_re[35:0] + bot_rows_re[71:36];
     sum_bot_im <= bot_rows_im[35:0] + bot_rows_im[71:36];
-    out_shift <= 3'(shift_hold) + 3'(split_hold);
+    tie <= {tie_of(bot_rows_im, next_shift), tie_of(bot_rows_re, next_shift),
+            tie_of(top_rows_im, next_shift), tie_of(top_rows_re, next_shift)};
+    out_shift <= next_shift;
   end
 
   // shift by 15 + out_shift, round a tie to odd and saturate
@@ -229,33 +250,16 @@ module ofp_lane (
   logic [3:0]         res_clip;
 
   // out_shift is at most 4 (shift 3 and the split)
-  // a tie left all bits below the field set, since half an LSB less one was added
-  function automatic logic [16:0] round_sat(input logic [35:0] value, input logic [2:0] shift_code);
+  function automatic logic [16:0] round_sat(input logic [35:0] value, input logic [2:0] shift_code, input logic tie);
     logic [15:0] field;
     logic        fits;
-    logic        tie;
     field = 16'(value >> (6'd15 + 6'(shift_code)));
     case (shift_code)
-      3'd0: begin
-        fits = (value[35:30] == {6{value[35]}});
-        tie = &value[14:0];
-      end
-      3'd1: begin
-        fits = (value[35:31] == {5{value[35]}});
-        tie = &value[15:0];
-      end
-      3'd2: begin
-        fits = (value[35:32] == {4{value[35]}});
-        tie = &value[16:0];
-      end
-      3'd3: begin
-        fits = (value[35:33] == {3{value[35]}});
-        tie = &value[17:0];
-      end
-      default: begin
-        fits = (value[35:34] == {2{value[35]}});
-        tie = &value[18:0];
-      end
+      3'd0: fits = (value[35:30] == {6{value[35]}});
+      3'd1: fits = (value[35:31] == {5{value[35]}});
+      3'd2: fits = (value[35:32] == {4{value[35]}});
+      3'd3: fits = (value[35:33] == {3{value[35]}});
+      default: fits = (value[35:34] == {2{value[35]}});
     endcase
     if (fits) begin
       return {1'b0, field[15:1], field[0] | tie};
@@ -264,10 +268,10 @@ module ofp_lane (
   endfunction
 
   always_comb begin
-    {res_clip[0], res_top_re} = round_sat(sum_top_re, out_shift);
-    {res_clip[1], res_top_im} = round_sat(sum_top_im, out_shift);
-    {res_clip[2], res_bot_re} = round_sat(sum_bot_re, out_shift);
-    {res_clip[3], res_bot_im} = round_sat(sum_bot_im, out_shift);
+    {res_clip[0], res_top_re} = round_sat(sum_top_re, out_shift, tie[0]);
+    {res_clip[1], res_top_im} = round_sat(sum_top_im, out_shift, tie[1]);
+    {res_clip[2], res_bot_re} = round_sat(sum_bot_re, out_shift, tie[2]);
+    {res_clip[3], res_bot_im} = round_sat(sum_bot_im, out_shift, tie[3]);
   end
 
   always_ff @(posedge lane_clk) begin
