@@ -86,15 +86,20 @@ quadrant symmetry of the twiddles (W^k = wi - j wr for k of 128 and above)
 and the conjugate of the inverse are applied as product signs, so no operand
 is negated. The lag stage sets w_alt to M11.
 
-The butterfly forms base + P and base - P, where base is a * 2^15 plus the
-rounding constant of the Numerics chapter, then shifts by 15 + s (16 + s in
-the split) and saturates to 16 bits. The second multiply stage reduces the
+The butterfly forms base + P and base - P, where base is a * 2^15 plus half
+an LSB less one (2^(14+s) - 1, 2^(15+s) - 1 in the split), then shifts by
+15 + s (16 + s in the split), sets bit 0 on a tie (rno of the Numerics
+chapter) and saturates to 16 bits. The second multiply stage reduces the
 partial products, the external addend, a * 2^15 and the rounding constant in
 carry-save form and ends in four carry-propagate adders, which give P and
 the two butterfly sums of each part. A product with a negative sign enters
 as its complement plus 257, and base - P is formed from the complemented
-carry-save rows. The last stage only selects the shifted field and
-saturates, with the overflow test taken from the top bits of the sum.
+carry-save rows. A tie leaves every discarded bit of a sum set, which holds
+exactly when its two carry-save rows differ in each of those bits, so a tie
+flag for each output is registered from the XOR of the rows beside the add.
+The last stage only selects the shifted field, sets bit 0 where its tie flag
+is set and saturates, with the overflow test taken from the top bits of the
+sum.
 
 =====  ==========================================================
 cycle  content, counted from the issue cycle i
