@@ -155,6 +155,8 @@ final netlist of release 1.1, with ``--capture``   pass, chains of 865 and 866 f
                                                    542, no SRAM enable at 1 on 4,414 edges
 final netlist of release 1.2, with ``--capture``   pass, chains of 867 and 868 flops on clk_core, 89 and
                                                    542, no SRAM enable at 1 on 4,424 edges
+final netlist of release 1.3, with ``--capture``   pass, chains of 869 flops on clk_core, 89 and 542, no
+                                                   SRAM enable at 1 on 4,429 edges
 =================================================  ======================================================
 
 Clock insertion and skew

@@ -26,7 +26,7 @@ chapter             contents
 `Routing`_          clock tree, routing, fill and GDS
 `Power`_            power grid, feed points and static IR drop
 `Hand-off`_         the views delivered with the block
-`Release`_          releases 1.2 and 1.1: sign-off, open items, views
+`Release`_          releases 1.3, 1.2 and 1.1: sign-off, open items, views
 ==================  ==========================================================
 
 .. _Specification: specification.html

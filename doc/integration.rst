@@ -8,9 +8,9 @@ deserializer and trigger block. The hand-off views are listed in the Hand-off
 views chapter, and the long-life grade applies to every timing figure.
 
 The figures in this chapter come from the final database and the sign-off
-of run 2026-12-25-held (sign-off of the build of commit 6c7ea62, RTL of the
-freeze commit 7608132 with the repairs after freeze), whose views are those
-of release 1.2 (doc/release.rst).
+of run 2026-12-26-tieodd (sign-off of the build of commit db4254f, RTL of
+the freeze commit 7608132 with the repairs after freeze), whose views are
+those of release 1.3 (doc/release.rst).
 
 Outline
 -------
@@ -128,16 +128,16 @@ on the way from the pads to the cells.
 =============================  ===================  ===============  ======================
 level                          share of 1.20 V      limit            measured
 =============================  ===================  ===============  ======================
-ofp, feed points to cells      3%                   36 mV            VDD 1.58 mV (0.132%),
-                                                                     VSS 1.34 mV (0.112%)
+ofp, feed points to cells      3%                   36 mV            VDD 1.43 mV (0.119%),
+                                                                     VSS 0.96 mV (0.080%)
 chip, pads to feed points      2%                   24 mV            the chip's
 total per rail                 5%                   60 mV
 =============================  ===================  ===============  ======================
 
 The block's drop is sign-off's static IR check at the power of the workload,
-35.42 mW at typ_1p20V_25C (clock tree 15.71 mW, SRAMs 2.58 mW, leakage
-0.02 mW), from the sign-off of run 2026-12-25-held. The chip must hold its own grid to 24 mV at the feed points at this
-power.
+36.08 mW at typ_1p20V_25C (clock tree 16.28 mW, SRAMs 2.59 mW, leakage
+0.02 mW), from the sign-off of run 2026-12-26-tieodd. The chip must hold its
+own grid to 24 mV at the feed points at this power.
 
 Clocks
 ------
@@ -163,14 +163,14 @@ of each corner's Liberty model, with the corner's derates (early 0.95, late
 ========  ===================  ===================  ===================
 clock     slow min / max (ns)  typ min / max (ns)   fast min / max (ns)
 ========  ===================  ===================  ===================
-clk_core  1.347 / 2.203        0.887 / 1.331        0.613 / 0.916
-hclk      0.957 / 1.371        0.642 / 0.854        0.452 / 0.607
-clk_smp   0.276 / 1.351        0.183 / 0.809        0.130 / 0.551
+clk_core  1.356 / 2.161        0.892 / 1.321        0.623 / 0.918
+hclk      0.859 / 1.395        0.565 / 0.862        0.391 / 0.607
+clk_smp   0.348 / 1.478        0.233 / 0.882        0.169 / 0.605
 ========  ===================  ===================  ===================
 
 scripts/clock_report.tcl gives the same tree at the slow corner from the port
-net onward: clk_core reaches its 5,206 registers between 1.689 and 2.225 ns
-and its ten SRAM clock pins between 1.686 and 1.901 ns, a skew of 0.539 ns.
+net onward: clk_core reaches its 5,214 registers between 1.697 and 2.187 ns
+and its ten SRAM clock pins between 1.655 and 1.809 ns, a skew of 0.532 ns.
 
 Port budgets
 ------------
@@ -247,19 +247,19 @@ cycles included, so that no capture cycle reads or writes a macro.
 =======  ========  ==============================  ===================
 chain    clock     ports                           flops
 =======  ========  ==============================  ===================
-0 to 5   clk_core  scan_in[0..5], scan_out[0..5]   867 or 868 each
+0 to 5   clk_core  scan_in[0..5], scan_out[0..5]   869 each
 6        hclk      scan_in[6], scan_out[6]         89
 7        clk_smp   scan_in[7], scan_out[7]         542
 =======  ========  ==============================  ===================
 
-The chain lengths are those of release 1.2's final netlist, whose chains hold
-all 5,837 scan flops. They are stitched after placement by location, and the
+The chain lengths are those of release 1.3's final netlist, whose chains hold
+all 5,845 scan flops. They are stitched after placement by location, and the
 clk_core flops are dealt in equal stretches to chains 0 to 5. A chain never
 ends on a synchronizer's first stage. scripts/scan_shift.sh traces every
 chain of the final netlist and shifts a pattern through it in simulation. On
 this build each pattern arrived at scan_out after exactly the chain's length,
 and no SRAM enable was 1 in the capture cycles. At 25 MHz the longest chain
-shifts in 34.7 us.
+shifts in 34.8 us.
 
 Long-life grade
 ---------------
@@ -307,21 +307,21 @@ Sign-off status
 The block is not signed off. The size check stays open against the planned
 32,000 cells (specification, Lane count), and the clock routing report fails
 (doc/release.rst). The other checks of ``make signoff`` passed in run
-2026-12-25-held.
+2026-12-26-tieodd.
 
 =======================================  ======================================================
 item                                     result
 =======================================  ======================================================
 routing, LVS, DRC, antennas, parasitics  passed
-power, ir                                passed, 35.42 mW and 0.132%
+power, ir                                passed, 36.08 mW and 0.119%
 rebuilt                                  passed, committed LEF and Liberty equal the build
-setup and hold, every mode and corner    passed, +0.122 ns and +0.075 ns
+setup and hold, every mode and corner    passed, +0.112 ns and +0.097 ns
 clocks                                   passed
 transition                               passed, no pin over its limit at any corner
-clk_core skew (own report)               passed, 0.539 ns
-size                                     open, 56,860 cells (56,891 synthesized instances)
+clk_core skew (own report)               passed, 0.532 ns
+size                                     open, 57,572 cells (57,603 synthesized instances)
                                          against at most 48,000
-clock routing rule                       fails, 45 exception shapes on 8 nets
+clock routing rule                       fails, 29 exception shapes on 6 nets
                                          (scripts/clock_route_report.tcl)
 DRC of density                           not checked, the block has no density fill
 =======================================  ======================================================

@@ -1,11 +1,83 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ofp is the layout of the RTL with its four repairs after
+freeze, the last of which rounds ties to odd in the butterflies, the split
+and the exponent alignment (commits a5b915c and db4254f; doc/specification.rst,
+Repairs after freeze), built in run 2026-12-26-tieodd
+(runs/2026-12-26-tieodd.rst): every stage from an empty folder at commit
+db4254f, with the flow of release 1.2. ``make signoff SIGNOFF_FLAGS=--record``
+ran on that build at 2b0f182, which adds only its views, the size pending
+row and docs, and ended **SIGNOFF OPEN** with 29 checks passed: every check
+that ran passed except the size, which stays open. The own clock routing
+report fails, so the block is **not signed off**, and ``signoff run
+signoff/ofp.toml --release`` was not run.
+
+Sign-off
+~~~~~~~~
+
+============================  ==============================================
+check                         result
+============================  ==============================================
+slack, every mode and corner  setup +0.112 ns, hold +0.097 ns
+clocks, corners, sdc,         passed
+constrained, exceptions
+electrical                    passed, no pin over its slew, capacitance or
+                              fanout limit (antenna diodes aside)
+routing, parasitics,          passed, no open, short or marker
+antenna
+LVS, DRC                      passed, no violation of the kit's deck
+power, IR                     36.08 mW at the workload, 0.119% on VDD and
+                              0.080% on VSS
+bench, gatesim, equiv, rtl,   passed, 10,767 cycles per event
+crossings, structure
+coverage, mutants             98.9% lines, 96.2% branches; 27 of 30 and 19 of
+                              20 control mutants caught
+rebuilt                       views/ equal the build's views
+size                          open: 57,572 cells against at most 48,000
+============================  ==============================================
+
+The own checks of the same run pass except the clock routing report (29
+exception shapes): scan shift and capture through all 8 chains, four-state
+reset, floorplan and scan targets (16 passed, 52.35%), SRAM read setup
++0.731 ns at slow and input hold +0.101 ns at fast, and clk_core skew 0.532
+ns with 2.187 ns of insertion (runs/2026-12-26-tieodd/clock.txt).
+
+Open items
+~~~~~~~~~~
+
+The open items stand in signoff/pending and in the own checks of
+``make signoff``.
+
+=====================  ===============================  ==========================================
+item                   figure                           cause
+=====================  ===============================  ==========================================
+size                   57,572 cells, limit 48,000       a lane costs about 8,150 instances, and two
+                                                        lanes miss the cycle limit
+                                                        (doc/specification.rst, Lane count)
+clock routing          29 exception shapes on 6 nets,   the ECO routes the nets that it changes or
+                       limit 0                          adds with the signals, among them its SRAM
+                                                        clock stages (runs/2026-12-26-tieodd.rst)
+=====================  ===============================  ==========================================
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views are written by ``make handoff`` into build/ofp/handoff/ from the
+final database of run 2026-12-26-tieodd, and each is checked after it is
+written (doc/handoff.rst). views/ holds the LEF abstract and the three
+Liberty models of this build, which sign-off's rebuilt check compares with a
+rebuild. The LEF abstract is that of release 1.2; the set of views and
+their make targets are those of release 1.1 below.
+
 Release 1.2
 -----------
 
-Release 1.2 of ofp is the layout of the RTL with its repairs after freeze
-(doc/specification.rst, Repairs after freeze) and the clock-first route with
+Release 1.2 of ofp is the layout of the RTL with its first three repairs
+after freeze (doc/specification.rst, Repairs after freeze) and the clock-first route with
 held trunk wires (doc/routing.rst), built in run 2026-12-25-held
 (runs/2026-12-25-held.rst): its stages up to the global route stage come
 from an empty folder at commit 5631991 and were skipped on their content
@@ -14,6 +86,7 @@ commit 6c7ea62. ``make signoff SIGNOFF_FLAGS=--record`` ran on that build at
 6c7ea62 and ended **SIGNOFF OPEN** with 29 checks passed: every check that ran passed except the size,
 which stays open. The own clock routing report fails, so the block is **not
 signed off**, and ``signoff run signoff/ofp.toml --release`` was not run.
+Its RTL rounds ties half up, so a template-B pulse at lag 511 gives lag 0.
 
 Sign-off
 ~~~~~~~~

@@ -455,17 +455,20 @@ is written out by hand and is not a proof.
 ================================================  ==============================================
 mutant                                            reason
 ================================================  ==============================================
-ofp_lane_array.sv:266, saturated value 0x7fef     The input 0x8000 (-32768) never reaches the
+ofp_lane_array.sv:279, saturated value 0x7fef     The input 0x8000 (-32768) never reaches the
 instead of 0x7fff                                 negation of the split.
-ofp_lane.sv:125, bit 18 of the carry row          The rounding constant never has bit 18 set.
-rows_im[126] of lane 1 inverted in x & z
-ofp_lag.sv:257, chain_valid[10] stuck at 1 for    The extra updates of best_lag never meet a
+ofp_lane.sv:130, bit 18 of the carry row          The rounding constant, 2^(14+s) - 1 with s at
+rows_im[126] of lane 1 inverted in x & z          most 4 (shift and split), never has bit 18
+                                                  set.
+ofp_lag.sv:259, chain_valid[10] stuck at 1 for    The extra updates of best_lag never meet a
 best_lag                                          chi-square below the best.
-ofp_fft_addr.sv:194, mode == MODE_INV stuck at 1  Rank 8 is reached only in the inverse.
-in inv_done
 ofp_sram_512x64.sv:23, !write stuck at 1 in       The copy never takes a word that the record
 read_access of u_rec_buf                          buffer returned for a write.
 ================================================  ==============================================
+
+The fifth survivor of earlier draws, ofp_fft_addr.sv:194 (mode == MODE_INV
+stuck at 1 in inv_done: rank 8 is reached only in the inverse), is proved
+equivalent in the draw of release 1.3's sign-off (mutant 100).
 
 The draw after the RTL change also left ofp_fft_addr.sv:545 (8192 read as
 8704 in the flags of the copy words, mutant 20) alive, because no case had a
@@ -474,17 +477,20 @@ reads. Case copy_peaks was added for it, and run test=cases,seed=10 now
 fails on it with ``copy_peaks record 1: expected 002501a8d1fea999
 800000d42a6b000b ..., seen 002501a8abfea9a8 800000d42bed000b``.
 
-=====================================  =====================  =====================
-``make test THREADS=4``                commit b349104         commit 0fa4a18
-=====================================  =====================  =====================
-mutants caught, all                    26 of 30 (86.7%)       27 of 30 (90.0%)
-mutants caught, control                18 of 20 (90.0%)       18 of 20 (90.0%)
-survivors                              4, 15, 20, 30, 92,     4, 15, 30, 92, 100
-                                       100
-lines / branches covered               98.7% / 96.0%          98.7% / 96.0%
-=====================================  =====================  =====================
+=====================================  =====================  =====================  =====================
+run                                    ``make test``,         ``make test``,         ``make signoff``,
+                                       commit b349104         commit 0fa4a18         commit 2b0f182
+=====================================  =====================  =====================  =====================
+mutants caught, all                    26 of 30 (86.7%)       27 of 30 (90.0%)       27 of 30 (90.0%)
+mutants caught, control                18 of 20 (90.0%)       18 of 20 (90.0%)       19 of 20 (95.0%)
+survivors                              4, 15, 20, 30, 92,     4, 15, 30, 92, 100     4, 15, 31, 92 (13, 21
+                                       100                                           and 100 proved
+                                                                                     equivalent)
+lines / branches covered               98.7% / 96.0%          98.7% / 96.0%          98.9% / 96.2%
+=====================================  =====================  =====================  =====================
 
-The survivors of commit 0fa4a18 are the five mutants of the table above.
+The survivors of commit 2b0f182 (run 2026-12-26-tieodd) are the four
+mutants of the table above.
 
 Split negation
 ~~~~~~~~~~~~~~

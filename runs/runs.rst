@@ -26,6 +26,7 @@ run                         commit   lanes  stage     WNS (ns)  TNS (ns)  hold  
 2026-12-24-clockheld        41ff0d7  3      grt       -0.316    -13.1     +0.05  0              56,570 synth
 2026-12-25-repair           64c54d6  3      finish    -0.303    -0.39     -0.00  0              56,891 synth
 2026-12-25-held             6c7ea62  3      signoff   +0.122    0.00      +0.08  0         0    56,891 synth
+2026-12-26-tieodd           db4254f  3      signoff   +0.112    0.00      +0.10  0         0    57,603 synth
 ==========================  =======  =====  ========  ========  ========  =====  ========  ===  ==============
 
 Runs 2026-12-24-clockfirst and 2026-12-24-clockheld give the end of the global
@@ -43,3 +44,7 @@ sign-off (runs/2026-12-25-repair.rst).
 Run 2026-12-25-held gives sign-off's figures of release 1.2 (hold +0.075 ns
 at the fast corner); sign-off ended SIGNOFF OPEN on the size
 (runs/2026-12-25-held.rst).
+
+Run 2026-12-26-tieodd gives sign-off's figures of release 1.3, the layout
+of the tie rounding (hold +0.097 ns at the fast corner); sign-off ended
+SIGNOFF OPEN on the size (runs/2026-12-26-tieodd.rst).

@@ -9,52 +9,53 @@ the chip's front-end block. It is qualified for 15 years of unattended
 operation, so its sign-off carries an 8% aging derate, tightened transition
 limits and a clock-routing rule.
 
-<img src="runs/2026-12-25-held.png" alt="routed layout" width="480">
+<img src="runs/2026-12-26-tieodd.png" alt="routed layout" width="480">
 
-The picture is the final database of release 1.2 (run 2026-12-25-held,
-runs/2026-12-25-held.rst), the layout of the RTL with its repairs after
-freeze. RTL freeze is declared on commit 7608132 (three lanes); three
-repairs after freeze (commits d7b6ed0 and 53984c4) make W^0 exactly 1 in
-every butterfly, keep the bridge's response through rst_core_n and register
-EXPONENTS with the result (doc/specification.rst, Repairs after freeze). The
-outline is frozen in flow/ofp/outline_frozen.tcl.
+The picture is the final database of release 1.3 (run 2026-12-26-tieodd,
+runs/2026-12-26-tieodd.rst), the layout of the RTL with its repairs after
+freeze. RTL freeze is declared on commit 7608132 (three lanes); four
+repairs after freeze (commits d7b6ed0, 53984c4 and a5b915c with db4254f)
+make W^0 exactly 1 in every butterfly, keep the bridge's response through
+rst_core_n, register EXPONENTS with the result and round ties to odd in the
+butterflies, the split and the exponent alignment (doc/specification.rst,
+Repairs after freeze). The outline is frozen in flow/ofp/outline_frozen.tcl.
 
-**The block is not signed off.** Release 1.2 (run 2026-12-25-held, build of
-commit 6c7ea62) passed every check of sign-off that ran except the size,
-which stays open (56,860 cells against at most 48,000, signoff/pending), so
-sign-off ended SIGNOFF OPEN; the own clock routing report fails with 45
-exception shapes on 8 nets. Release 1.1 (run 2026-12-24-detour, commit
-89ebb16) ended SIGNOFF PASS with 1,318 exception shapes and without the
-repairs (doc/release.rst).
+**The block is not signed off.** Release 1.3 (run 2026-12-26-tieodd, build
+of commit db4254f) passed every check of sign-off that ran except the size,
+which stays open (57,572 cells against at most 48,000, signoff/pending), so
+sign-off ended SIGNOFF OPEN; the own clock routing report fails with 29
+exception shapes on 6 nets. Release 1.2 (run 2026-12-25-held, commit
+6c7ea62) ended the same way, with 45 exception shapes, and its RTL gives
+lag 0 for a template-B pulse at lag 511 (doc/release.rst).
 
 ## Targets and results
 
-Figures of release 1.2 come from run 2026-12-25-held: `make signoff
-SIGNOFF_FLAGS=--record` on the build of commit 6c7ea62 (runs/signoff.csv),
-whose stages up to the global route stage were built from an empty folder at
-commit 5631991 and skipped on their content hash, and whose route stage and
-later stages were built at 6c7ea62. Figures of release 1.1 come from run
-2026-12-24-detour at commit 89ebb16.
+Figures of release 1.3 come from run 2026-12-26-tieodd: `make signoff
+SIGNOFF_FLAGS=--record` at commit 2b0f182 on the build of commit db4254f
+(runs/signoff.csv), whose stages were all built from an empty folder at
+db4254f; 2b0f182 adds only that build's views, the size pending row and
+docs, so sign-off's make skipped every stage on its content hash. Figures of
+release 1.2 come from run 2026-12-25-held at commit 6c7ea62.
 
-| target | limit | release 1.1 | release 1.2 | source |
+| target | limit | release 1.2 | release 1.3 | source |
 |---|---|---|---|---|
 | event throughput (bench_event_cycles) | at most 11,000 cycles | 10,767 | 10,767 | sign-off bench, workload run |
-| setup, every mode, slow corner with 1.134 derate | slack at least 0 | +0.197 ns | +0.122 ns | sign-off slack |
-| hold, every mode and corner | slack at least 0 | +0.095 ns | +0.075 ns (fast corner) | sign-off slack |
+| setup, every mode, slow corner with 1.134 derate | slack at least 0 | +0.122 ns | +0.112 ns | sign-off slack |
+| hold, every mode and corner | slack at least 0 | +0.075 ns (fast corner) | +0.097 ns (fast corner) | sign-off slack |
 | clock-pin slew at typical, port skew | 150 ps, 0.6 ns | passed | passed | sign-off clocks |
-| clk_core insertion / skew, extracted | 3.0 ns / 0.6 ns | 2.284 / 0.597 ns | 2.225 / 0.539 ns | scripts/clock_report.tcl |
+| clk_core insertion / skew, extracted | 3.0 ns / 0.6 ns | 2.225 / 0.539 ns | 2.187 / 0.532 ns | scripts/clock_report.tcl |
 | transition 0.6 ns data, 0.35 ns clock | zero violations | none | none | sign-off electrical |
-| clock nets above the leaves on Metal4/Metal5 | zero exceptions | 1,318 shapes | 45 shapes on 8 of 724 nets, fails | scripts/clock_route_report.tcl |
+| clock nets above the leaves on Metal4/Metal5 | zero exceptions | 45 shapes on 8 of 724 nets, fails | 29 shapes on 6 of 773 nets, fails | scripts/clock_route_report.tcl |
 | routing, parasitics | clean | passed | passed | sign-off routing, parasitics |
 | DRC, LVS, antennas | clean | passed | passed | sign-off drc, lvs, antenna |
-| static IR drop | at most 3% per rail | 0.119% VDD, 0.078% VSS | 0.132% VDD, 0.112% VSS | sign-off power, ir |
-| starting utilization of the L core | 52 +/- 0.5% | 52.09% | 52.21% | scripts/check_floorplan.tcl |
-| size | at most 1.5 times the planned 32,000 cells (48,000) | 56,570 | 56,860 cells (56,891 synthesized instances), open (signoff/pending) | sign-off size |
-| RTL line and branch coverage | at least 90% | 98.7%, 96.0% | 98.9%, 96.2% | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| static IR drop | at most 3% per rail | 0.132% VDD, 0.112% VSS | 0.119% VDD, 0.080% VSS | sign-off power, ir |
+| starting utilization of the L core | 52 +/- 0.5% | 52.21% | 52.35% | scripts/check_floorplan.tcl |
+| size | at most 1.5 times the planned 32,000 cells (48,000) | 56,860 cells, open | 57,572 cells (57,603 synthesized instances), open (signoff/pending) | sign-off size |
+| RTL line and branch coverage | at least 90% | 98.9%, 96.2% | 98.9%, 96.2% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | scan shift and capture with scan_mode | all 8 chains, SRAMs off | passed | passed on the final netlist | scripts/scan_shift.sh |
 | four-state reset | no unknown control output | passed | passed | scripts/reset_4state.sh |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; own clock routing report fails | SIGNOFF OPEN, 29 checks passed, size open; own clock routing report fails | runs/signoff.csv |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, size open; own clock routing report fails | SIGNOFF OPEN, 29 checks passed, size open; own clock routing report fails | runs/signoff.csv |
 
 ## State
 
@@ -67,13 +68,13 @@ Closed:
   tests/cases/.
 - Full RTL at three lanes, frozen at 7608132 with the repairs after freeze,
   bit-exact to the model in the bench; sign-off's gate-level simulation and
-  equivalence proof passed on release 1.2's netlists.
+  equivalence proof passed on release 1.3's netlists.
 - The flow from synthesis to GDS under make, with content-hash stamps. The
   ruled clock nets are routed first and alone on Metal4 and Metal5, and the
   clock trunk nets, with their patches, are held through the signal route
   and the ECO (doc/routing.rst). The ECO repairs setup, hold and the
   electrical limits on each probe's extraction.
-- Release 1.2's layout and hand-off views (GDS, LEF abstract of the L,
+- Release 1.3's layout and hand-off views (GDS, LEF abstract of the L,
   Liberty per corner with the grade's derates and limits, SPEF per
   extraction corner, netlists, flat SDC per mode, pin order and the grade
   scripts); views/ holds its LEF abstract and Liberty models (doc/handoff.rst,
@@ -81,24 +82,26 @@ Closed:
 
 Open:
 
-- The size: 56,860 cells in sign-off's count (56,891 synthesized
+- The size: 57,572 cells in sign-off's count (57,603 synthesized
   instances) against at most 48,000 (signoff/pending, doc/specification.rst,
   Lane count). Sign-off holds the block open on it.
-- The clock routing rule: 45 exception shapes on 8 of 724 nets above the
-  leaf level in release 1.2, all on nets that the ECO changes or adds (the
+- The clock routing rule: 29 exception shapes on 6 of 773 nets above the
+  leaf level in release 1.3, all on nets that the ECO changes or adds (the
   SRAM clock stages and their neighbours), which it routes with the signals
-  (signoff/pending; runs/2026-12-25-held/clock_route_exceptions.txt).
+  (signoff/pending; runs/2026-12-26-tieodd/clock_route_exceptions.txt).
 - The global route stage's repair and its reports disagree: the report taken
-  after the stage reads a slow-corner hold of -0.496 ns, an estimate on a
-  global route that has no route for the held clock nets; the finish stage's
-  extraction reads -0.001 ns there, and the ECO repairs it.
+  after the stage reads a slow-corner hold of -0.490 ns in release 1.3, an
+  estimate on a global route that has no route for the held clock nets; the
+  finish stage's extraction reads +0.069 ns there (-0.040 ns at fast), and
+  the ECO repairs it.
 - Under the router's own check, the route stage's database of release 1.2
   has 77 spacing markers inside single clock nets on Metal4 and 209
   minimum-area markers, which sign-off's routing and drc checks do not
-  report; they were not examined.
+  report; they were not examined, and the check was not run on release 1.3.
 - The lane carry tree was not split: a carry-save version was bit-exact but
   placed worse and over the utilization target, and the setup met without it.
-- Five mutants survive with hand-written arguments (doc/testbench.rst).
+- Four mutants survive in release 1.3's draw, each with a hand-written
+  argument (doc/testbench.rst).
 - Model accuracy (doc/model.rst, Accuracy), over every lag: template A reads
   within 0.06% of its amplitude from 500 to 30,000 counts, and within 0.05%
   only at some amplitudes (0.049% at 20,000 counts, 0.054% at 500, 0.059% at
@@ -111,7 +114,7 @@ Open:
 
 No script or patch of an earlier ECO or metal change stands outside the flow:
 the ECO stage (flow/ofp/eco.tcl with flow/lib/eco.tcl) is part of every
-build, and in run 2026-12-25-held it ran at commit 6c7ea62.
+build, and in run 2026-12-26-tieodd it ran at commit db4254f.
 
 ## Building and testing
 
@@ -158,7 +161,7 @@ SG13G2 PDK under `$PDK_ROOT` with the OpenROAD-flow-scripts platform under
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking testbench and the four-state reset bench |
-| model/ | bit-exact reference model, double-precision reference, case generator, model tests |
+| model/ | bit-exact reference model, double-precision reference, transform error report, case generator, model tests |
 | tests/cases/ | generated test cases (model/make_cases.py) and the grade-change refusal input |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | grade change, synthesis and the OpenROAD flow library and block scripts |
