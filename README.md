@@ -109,6 +109,11 @@ Open:
   to 0.24% low, its cross-talk into A reaches 0.51% of B's amplitude and its
   exact match 0.39% of chi2_0, over the 0.21% that template A meets; these
   come from the 16-bit correlation words.
+- The whitening, correlation and lag-stage shifts (rsh of the Numerics
+  chapter) still round half up. Their ties are rare, since they drop 12 to
+  15 bits of products (the chi-square baseline a variable number of a wide
+  sum), and in a model trial rounding them to odd as well left every figure
+  of the lag sweep at eight pulses unchanged; they were not changed.
 - The Liberty models shift input constraints rise and fall alike and give late
   output delays only; no chip tool has read the views.
 
