@@ -1,7 +1,9 @@
 import functools
 import math
+import os
 import sys
 from dataclasses import dataclass
+from pathlib import Path
 
 import numpy as np
 
@@ -327,8 +329,130 @@ def lag_sweep(design, amp_a, amp_b, lags=range(SAMPLES)):
     return worst
 
 
+# bounds over the whole amplitude range: both amplitudes on a grid, each pair at every lag, every pair whose
+# samples do not clip; the bounds are fitted to the worst error of each pair
+GRID_AMPLITUDES = [0, 25, 50] + list(range(100, 1000, 100)) + list(range(1000, 33000, 500))
+# chi2 is the largest chi-square of the model over the lags, chi2_0 the smallest of the reference
+GRID_FIELDS = ["amp_a", "amp_b", "peak", "amp_a_error", "amp_b_error", "amp_b_low", "chi2", "chi2_0",
+               "chi2_share", "lag_misses", "flagged"]
+COUNT_TERM = 1.0          # counts, the constant term of the amplitude bounds
+CHI_TERM = 2.0            # chi-square units, the constant term of the chi-square bound
+
+
+def grid_pairs(waveforms=None):
+    if waveforms is None:
+        waveforms = template_waveforms()
+    for amp_a in GRID_AMPLITUDES:
+        for amp_b in GRID_AMPLITUDES:
+            peak = int(np.max(np.abs(np.round(amp_a * waveforms[0] + amp_b * waveforms[1]))))
+            if peak <= 32767:
+                yield amp_a, amp_b, peak
+
+
+@functools.lru_cache(maxsize=None)
+def grid_design():
+    import make_cases
+    return make_cases.design()
+
+
+def grid_row(pair):
+    amp_a, amp_b, peak = pair
+    design = grid_design()
+    row = dict(amp_a=amp_a, amp_b=amp_b, peak=peak, amp_a_error=0.0, amp_b_error=0.0, amp_b_low=0.0,
+               chi2=0.0, chi2_0=math.inf, chi2_share=0.0, lag_misses=0, flagged=0)
+    for lag in range(SAMPLES):
+        event, model, result = compare(to_record(pulse_samples(amp_a, amp_b, lag)), design)
+        row["amp_a_error"] = max(row["amp_a_error"], abs(model["amp_a"] - result["amp_a"]))
+        row["amp_b_error"] = max(row["amp_b_error"], abs(model["amp_b"] - result["amp_b"]))
+        row["amp_b_low"] = max(row["amp_b_low"], result["amp_b"] - model["amp_b"])
+        row["chi2"] = max(row["chi2"], model["chi2"])
+        row["chi2_0"] = min(row["chi2_0"], result["chi2_0"])
+        row["chi2_share"] = max(row["chi2_share"], model["chi2"] / result["chi2_0"] if result["chi2_0"] else 0.0)
+        row["lag_misses"] += model["lag"] != lag
+        row["flagged"] += bool(event.clips or event.bin_sat or event.amp_sat or event.chi_sat or event.empty)
+    return row
+
+
+def read_grid(path):
+    import csv
+    if not Path(path).exists():
+        return []
+    with open(path) as handle:
+        return [{k: float(v) for k, v in row.items()} for row in csv.DictReader(handle)]
+
+
+def run_grid(path, processes):
+    """Measure every grid pair not yet in the CSV file at path (the file resumes an interrupted run)."""
+    import csv
+    import multiprocessing
+    done = {(row["amp_a"], row["amp_b"]) for row in read_grid(path)}
+    todo = [pair for pair in grid_pairs() if (pair[0], pair[1]) not in done]
+    fresh = not done
+    with open(path, "a", newline="") as handle, multiprocessing.Pool(processes) as pool:
+        writer = csv.DictWriter(handle, GRID_FIELDS)
+        if fresh:
+            writer.writeheader()
+        for count, row in enumerate(pool.imap_unordered(grid_row, todo), 1):
+            writer.writerow(row)
+            handle.flush()
+            if count % 100 == 0:
+                print(f"{count} of {len(todo)} pairs", file=sys.stderr, flush=True)
+
+
+def ceil_to(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def fit_bound(rows, error, constant, step=1e-5, scan=50):
+    """a and b, rounded up to step, with error <= a*A + b*B + constant on every row: a from the pulses of
+    template A alone upward by at most scan steps, and of these the pair with the smallest a + b."""
+    def share(candidates, excess):
+        return ceil_to(max([excess(row) for row in candidates] + [0.0]), step)
+
+    alone = [row for row in rows if row["amp_b"] == 0 and row["amp_a"] > 0]
+    mixed = [row for row in rows if row["amp_b"] > 0]
+    lowest = share(alone, lambda row: (row[error] - constant) / row["amp_a"])
+    fits = []
+    for k in range(scan + 1):
+        a = lowest + k * step
+        fits.append((a, share(mixed, lambda row: (row[error] - constant - a * row["amp_a"]) / row["amp_b"])))
+    return min(fits, key=lambda fit: fit[0] + fit[1])
+
+
+def grid_report(path):
+    rows = read_grid(path)
+    expected = sum(1 for _ in grid_pairs())
+    if len(rows) != expected:
+        raise SystemExit(f"{path}: {len(rows)} of {expected} grid pairs measured")
+    print(f"{expected} pairs ({len(GRID_AMPLITUDES)} amplitudes of each template, every pair whose samples "
+          f"do not clip), {SAMPLES} lags each")
+    pulses = [r for r in rows if r["amp_a"] or r["amp_b"]]
+    print(f"lag misses {int(sum(r['lag_misses'] for r in pulses))} (the empty record has no lag), "
+          f"flagged events {int(sum(r['flagged'] for r in rows))}")
+
+    for error in ("amp_a_error", "amp_b_error"):
+        a, b = fit_bound(rows, error, COUNT_TERM)
+        row = max(rows, key=lambda r: r[error] - a * r["amp_a"] - b * r["amp_b"])
+        print(f"{error[:5]} within {100 * a:.3f}% of A + {100 * b:.3f}% of B + {COUNT_TERM:g} count; "
+              f"nearest at A {row['amp_a']:g} B {row['amp_b']:g}: {row[error]:.2f} counts")
+    f = ceil_to(max((r["chi2"] - CHI_TERM) / r["chi2_0"] for r in pulses), 1e-5)
+    row = max(pulses, key=lambda r: (r["chi2"] - CHI_TERM) / r["chi2_0"])
+    print(f"chi2 of an exact match below {100 * f:.3f}% of chi2_0 + {CHI_TERM:g}; nearest at "
+          f"A {row['amp_a']:g} B {row['amp_b']:g}: {row['chi2']:.1f} of {row['chi2_0']:.0f}")
+    alone = [r for r in rows if r["amp_b"] == 0 and r["amp_a"] >= 500]
+    worst = max(alone, key=lambda r: r["amp_a_error"] / r["amp_a"])
+    print(f"template A alone from 500 counts: amp_a within {100 * worst['amp_a_error'] / worst['amp_a']:.4f}% "
+          f"of A (at A {worst['amp_a']:g})")
+
+
 def main():
     import make_cases
+    if sys.argv[1:2] == ["--grid"]:
+        path = sys.argv[2] if len(sys.argv) > 2 else "accuracy_grid.csv"
+        processes = int(sys.argv[3]) if len(sys.argv) > 3 else max(1, (os.cpu_count() or 2) - 1)
+        run_grid(path, processes)
+        grid_report(path)
+        return
     design = make_cases.design()
     if sys.argv[1:] == ["--sweep"]:
         print(f"{'A':>6} {'B':>6} {'amp_a error':>12} {'amp_b error':>12} {'amp_b low':>10} {'of pulse':>9} "
