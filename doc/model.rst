@@ -256,7 +256,7 @@ The best lag agrees on every event of this table, and the chi-square agrees
 within a few units while chi2_0 stays below about 10^4.
 
 Rounding errors that follow the signal add up at the best lag, so the
-bounds are measured on noiseless pulses at each of the 512 lags
+errors are measured on noiseless pulses at each of the 512 lags
 (``python3 model/reference.py --sweep``). Errors are in counts, the
 fraction is the larger error over the pulse's amplitude, and the
 chi-square is that of the exact match, as a fraction of chi2_0.
@@ -276,15 +276,21 @@ B 8,000     35.98        17.63        0.450%    0.390%         every lag
 B 20,000    78.65        38.82        0.393%    0.325%         every lag
 ==========  ===========  ===========  ========  =============  ==========
 
-Over every lag, template A reads within 0.06% of its amplitude from 500 to
-30,000 counts (within 0.05% at 20,000 counts), and its exact match stays
-below 0.13% of chi2_0. Template B reads up to 0.24% low and never further
-high, its cross-talk into A reaches 0.51% of B's amplitude, and its exact
-match reaches 0.39% of chi2_0. Template B's spectrum falls steeply, so from
-bin 128 upward Pa16 and Pb16 are below half an LSB and round to zero, and
-these bins add coherently at the best lag. These limits come from the
-16-bit correlation words, and no choice of the shifts removes them without
-saturating Z or lowering the chi-square range above.
+The table gives examples; the errors vary irregularly with both amplitudes.
+Bounds come from a grid of amplitudes A and B (0, 25, 50, every 100 counts
+to 900 and every 500 from 1,000), every pair whose samples do not clip
+(4,717 pairs), each at all 512 lags (``python3 model/reference.py --grid
+FILE``, about two hours on 14 processes; runs/2026-12-26-accuracy-grid.txt):
+amp_a lies within 0.086% of A plus 0.736% of B plus 1 count of the
+reference, amp_b within 0.081% of A plus 0.378% of B plus 1 count, and the
+chi-square of an exact match stays below 0.871% of chi2_0 plus 2. Template A
+alone reads within 0.082% from 500 counts (18.68 counts at 23,000). The best
+lag is right and no flag is set for every pulse of the grid. Template B's
+spectrum falls steeply, so from bin 128 upward Pa16 and Pb16 are below half
+an LSB and round to zero, and these bins add coherently at the best lag.
+These limits come from the 16-bit correlation words, and no choice of the
+shifts removes them without saturating Z or lowering the chi-square range
+above.
 
 Model tests
 -----------

@@ -102,13 +102,15 @@ Open:
   placed worse and over the utilization target, and the setup met without it.
 - Four mutants survive in release 1.3's draw, each with a hand-written
   argument (doc/testbench.rst).
-- Model accuracy (doc/model.rst, Accuracy), over every lag: template A reads
-  within 0.06% of its amplitude from 500 to 30,000 counts, and within 0.05%
-  only at some amplitudes (0.049% at 20,000 counts, 0.054% at 500, 0.059% at
-  16,000); its exact match stays below 0.13% of chi2_0. Template B reads up
-  to 0.24% low, its cross-talk into A reaches 0.51% of B's amplitude and its
-  exact match 0.39% of chi2_0, over the 0.21% that template A meets; these
-  come from the 16-bit correlation words.
+- Model accuracy (doc/model.rst, Accuracy;
+  runs/2026-12-26-accuracy-grid.txt, commit 09c38fa), over every lag on a
+  grid of both amplitudes up to the largest pulse that does not clip: amp_a
+  within 0.086% of A plus 0.736% of B plus 1 count, amp_b within 0.081% of A
+  plus 0.378% of B plus 1 count, the chi-square of an exact match below
+  0.871% of chi2_0 plus 2. Template A alone reads within 0.082% from 500
+  counts, so the model test's 0.05% holds at 20,000 counts (0.049%) but not
+  at every amplitude (0.059% at 16,000, 0.081% at 23,000). These come from
+  the 16-bit correlation words.
 - The whitening, correlation and lag-stage shifts (rsh of the Numerics
   chapter) still round half up. Their ties are rare, since they drop 12 to
   15 bits of products (the chi-square baseline a variable number of a wide
