@@ -8,7 +8,8 @@ its check passes. It exits with 1 when the check fails and also when it cannot
 run, which includes a missing tool, input file or report section, an output
 line that it cannot parse, a crash and a time-out. Scratch files and reports
 are written under build/checks/. A fifth script, scripts/sram_paths.tcl,
-reports the SRAM paths of a routed database.
+reports the SRAM paths of a routed database, and a sixth,
+scripts/router_check.py, the detailed router's own markers.
 
 ================================  ====================================  ==================================
 script                            input                                 result lines
@@ -296,6 +297,17 @@ of four kinds with its slack and its two ends: read_setup and read_hold from
 the clock pin A_CLK through A_DOUT to the read registers, and input_setup and
 input_hold into every other input pin. ``make signoff`` writes it for the slow
 and the fast corner to build/ofp/reports/sram_paths_CORNER.rpt.
+
+Router markers
+--------------
+
+``python3 scripts/router_check.py DATABASE.odb OUTDIR [THREADS]`` runs the
+detailed router's own design-rule check (drt::check_drc, on the LEF rules)
+on a routed database and counts its markers by rule, layer and kind of net,
+and those between different nets. It is a report, not a check, and not
+sign-off's drc: it exits with 1 only when it cannot run (OpenROAD fails, no
+report, a marker it cannot read), which was seen on a missing database and
+on a report with one bounding box removed.
 
 Analyses of the final database
 ------------------------------

@@ -298,19 +298,22 @@ ruled nets it drew and how many changed, and fails if more changed than it
 drew.
 
 State of these stages: in run 2026-12-26-tieodd (build of db4254f, release
-1.3) the clock stage routed all 1,197 ruled nets with no fault; the grt stage
-kept the wires of all but the 26 ruled nets whose registers moved; the route
-stage held the 771 trunk nets with their 8,219 patches and ended with no
-router marker. The ECO changed 5 trunk nets and routed 434 ruled nets with
-the signals, and scripts/clock_route_report.tcl on its final database
+1.3) the clock stage routed all 1,197 ruled nets with no fault; the grt
+stage kept the wires of all but the 26 ruled nets whose registers moved; the
+route stage held the 771 trunk nets with their 8,219 patches and ended with
+no violation in the detailed router's count. The ECO changed 5 trunk nets and routed 434 ruled nets
+with the signals, and scripts/clock_route_report.tcl on its final database
 counted 29 exception shapes on 6 of 773 nets above the leaf level: the nets
 of the three SRAM clock stages that the ECO puts in (clkmacro), clkbal_472
 and clksplit_12 beside them, and clknet_4_8__leaf_u_tpl_buf[0].read_clk
-(runs/2026-12-26-tieodd/clock_route_exceptions.txt). On the route stage's
-database of release 1.2 (run 2026-12-25-held), the router's own check found
-no short and 77 spacing markers, each between shapes of one clock net on
-Metal4, and 209 minimum-area markers, which were not examined further; it
-was not run on release 1.3.
+(runs/2026-12-26-tieodd/clock_route_exceptions.txt). The router's own check
+(scripts/router_check.py, runs/2026-12-26-tieodd/router_check.txt) finds no
+marker between different nets on release 1.3: the final database has 78
+spacing markers, each between shapes of one clock net on Metal4 (51 nets);
+the route stage's database had 82 of these, 220 minimum-area markers on
+clock nets on Metal4 and Metal5 and one minimum-width marker on a signal net
+on Metal2, none of which remain after the ECO. The markers were not
+examined one by one; sign-off's drc check, the kit's deck, reports none.
 
 Timing repair
 -------------

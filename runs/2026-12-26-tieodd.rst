@@ -82,6 +82,11 @@ Not run or not checked
 ----------------------
 
 The build of a5b915c was stopped at its global route stage and not signed
-off. The router's own check (drt::check_drc) was not run on this build's
-databases. ``signoff run signoff/ofp.toml --release`` was not run, since
+off. ``signoff run signoff/ofp.toml --release`` was not run, since
 the size stays open.
+
+After the record, the router's own check (scripts/router_check.py at a later
+commit) ran on this build's route-stage and final databases: 303 and 78
+markers, none between different nets
+(runs/2026-12-26-tieodd/router_check.txt). They were not examined one by
+one.

@@ -94,10 +94,14 @@ Open:
   estimate on a global route that has no route for the held clock nets; the
   finish stage's extraction reads +0.069 ns there (-0.040 ns at fast), and
   the ECO repairs it.
-- Under the router's own check, the route stage's database of release 1.2
-  has 77 spacing markers inside single clock nets on Metal4 and 209
-  minimum-area markers, which sign-off's routing and drc checks do not
-  report; they were not examined, and the check was not run on release 1.3.
+- Under the router's own check (scripts/router_check.py,
+  runs/2026-12-26-tieodd/router_check.txt), release 1.3's final database has
+  78 spacing markers, each inside one clock net on Metal4 (51 nets), and no
+  other; its route stage's database had 82 such spacing markers, 220
+  minimum-area markers on clock nets on Metal4 and Metal5 and one
+  minimum-width marker on a signal net on Metal2, none of which remain after
+  the ECO's routing. Sign-off's routing and drc checks report none of them;
+  the markers were not examined one by one.
 - The lane carry tree was not split: a carry-save version was bit-exact but
   placed worse and over the utilization target, and the setup met without it.
 - Four mutants survive in release 1.3's draw, each with a hand-written
